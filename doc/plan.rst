@@ -203,7 +203,7 @@ Every format decodes to four 8-bit unsigned normalized channels.
   (r8 = (r5 << 3) | (r5 >> 2), g8 = (g6 << 2) | (g6 >> 4)). The 2-bit index of
   texel t = 4 (iy mod 4) + (ix mod 4) is bits 2t + 33 : 2t + 32. When c0 > c1 as
   16-bit numbers, the palette is c0, c1, (2 c0 + c1) / 3, (c0 + 2 c1) / 3 with
-  alpha 255. Otherwise it is c0, c1, (c0 + c1) / 2 with alpha 255, and index 3
+  alpha 255, computed on the expanded 8-bit channels. Otherwise it is c0, c1, (c0 + c1) / 2 with alpha 255, and index 3
   gives black with alpha 0. Divisions are per channel and truncate.
 - BC4 (one channel): a0 and a1 are bytes 0 and 1, and the 3-bit index of texel
   t is bits 3t + 18 : 3t + 16. When a0 > a1 the values are a0, a1 and
@@ -236,9 +236,10 @@ The result channel is acc / (255 * 65536 * N), rounded to FP16 as follows:
    dropped.
 3. C(N) = floor(2^(16 + z) / (255 N) + 1/2), where z is the smallest integer that
    makes C(N) at least 2^16. The product r = a * C(N) has 33 bits at most.
-4. The value is r * 2^(e - 47 - z). It is rounded to the nearest FP16 value,
-   ties to even, from the full r. A value below 2^-14 after rounding gives +0, so
-   the result has no subnormals. The value never exceeds 1.0.
+4. The value is r * 2^(e - 47 - z). It is rounded from the full r to the
+   nearest FP16 value, subnormals included, ties to even. A rounded value below
+   2^-14 then gives +0, so the result has no subnormals. The value never
+   exceeds 1.0.
 
 Descriptors
 -----------
