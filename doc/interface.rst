@@ -167,15 +167,18 @@ reset         minimum length                              effect
 Both clocks must run during either reset. A reset may be asserted at any time
 and its deassertion may fall in any cycle of either clock.
 
-While `rst_n` is low, and for the cycles after it that the synchronizer and
-the bank reset need, `shd_req_ready`, `shd_rsp_valid`, `mem_req_valid` and
-`mem_fill_credit` are low, and fill beats are ignored. The memory partner and
+From the third rising edge of `clk` after `rst_n` falls until the reset has
+ended and the synchronizer and the bank reset are done, `shd_req_ready`,
+`shd_rsp_valid`, `mem_req_valid` and `mem_fill_credit` are low, and fill beats
+are ignored. The reset pins reach only their synchronizers, so the outputs
+follow the reset after the synchronizer's two stages. The memory partner and
 the shader share `rst_n`, so requests and credits outstanding at the reset are
 forgotten on both sides. A beat that still arrives after the reset is dropped
 and counted.
 
-While `hresetn` is low, `ahb_hreadyout` is high and `ahb_hresp` is OKAY, and
-the AHB slave takes no transfer. The core ignores fabric requests from the
+From the third rising edge of `hclk` after `hresetn` falls until the reset
+has ended, `ahb_hreadyout` is high and `ahb_hresp` is OKAY, and the AHB slave
+takes no transfer. The core ignores fabric requests from the
 cycle in which it sees the fabric reset until the reset has ended, and a
 command that was in progress completes in the core with no effect on the
 fabric side.
