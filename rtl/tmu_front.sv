@@ -91,13 +91,33 @@ module tmu_front
     end
   end
 
+  // align the mantissa
+  // X is kept as J plus a carry, which stage 1 adds, to keep the negation out of this stage.
+  logic [23:0] pre_j [COORDS];
+  logic        pre_carry [COORDS];
+
+  for (genvar c = 0; c < COORDS; c++) begin : g_align
+    logic [23:0] shifted;
+    logic        sticky;
+
+    assign shifted = pre_mag[c] >> pre_shift[c];
+    assign sticky = (pre_mag[c] & ~(24'hffffff << pre_shift[c])) != 24'd0;
+
+    always_comb begin
+      if (pre_sat[c])
+        pre_j[c] = pre_sign[c] ? 24'h800000 : 24'h7fffff;
+      else if (pre_nan[c])
+        pre_j[c] = 24'd0;
+      else
+        pre_j[c] = pre_sign[c] ? ~shifted : shifted;
+      pre_carry[c] = !pre_sat[c] && !pre_nan[c] && pre_sign[c] && !sticky;
+    end
+  end
+
   // skid entry, so that in_ready comes from a register
   logic                skid_valid;
-  logic                skid_sign [COORDS];
-  logic [23:0]         skid_mag [COORDS];
-  logic [4:0]          skid_shift [COORDS];
-  logic                skid_sat [COORDS];
-  logic                skid_nan [COORDS];
+  logic [23:0]         skid_j [COORDS];
+  logic                skid_carry [COORDS];
   logic [TEX_BITS-1:0] skid_tex;
   logic [4:0]          skid_max_aniso;
   logic [7:0]          skid_lod_bias;
@@ -116,12 +136,9 @@ module tmu_front
   end
 
   always_ff @(posedge clk) begin
-    if (take && !adv) begin
-      skid_sign <= pre_sign;
-      skid_mag <= pre_mag;
-      skid_shift <= pre_shift;
-      skid_sat <= pre_sat;
-      skid_nan <= pre_nan;
+    if (!skid_valid) begin
+      skid_j <= pre_j;
+      skid_carry <= pre_carry;
       skid_tex <= desc_tex;
       skid_max_aniso <= desc_max_aniso;
       skid_lod_bias <= in_desc[DESC_LOD_BIAS_LSB +: 8];
@@ -129,11 +146,8 @@ module tmu_front
   end
 
   logic                r0_valid;
-  logic                r0_sign [COORDS];
-  logic [23:0]         r0_mag [COORDS];
-  logic [4:0]          r0_shift [COORDS];
-  logic                r0_sat [COORDS];
-  logic                r0_nan [COORDS];
+  logic [23:0]         r0_j [COORDS];
+  logic                r0_carry [COORDS];
   logic [TEX_BITS-1:0] r0_tex;
   logic [4:0]          r0_max_aniso;
   logic [7:0]          r0_lod_bias;
@@ -146,53 +160,92 @@ module tmu_front
   end
 
   always_ff @(posedge clk) begin
-    if (adv && skid_valid) begin
-      r0_sign <= skid_sign;
-      r0_mag <= skid_mag;
-      r0_shift <= skid_shift;
-      r0_sat <= skid_sat;
-      r0_nan <= skid_nan;
-      r0_tex <= skid_tex;
-      r0_max_aniso <= skid_max_aniso;
-      r0_lod_bias <= skid_lod_bias;
-    end else if (adv && take) begin
-      r0_sign <= pre_sign;
-      r0_mag <= pre_mag;
-      r0_shift <= pre_shift;
-      r0_sat <= pre_sat;
-      r0_nan <= pre_nan;
-      r0_tex <= desc_tex;
-      r0_max_aniso <= desc_max_aniso;
-      r0_lod_bias <= in_desc[DESC_LOD_BIAS_LSB +: 8];
+    if (adv) begin
+      r0_j <= skid_valid ? skid_j : pre_j;
+      r0_carry <= skid_valid ? skid_carry : pre_carry;
+      r0_tex <= skid_valid ? skid_tex : desc_tex;
+      r0_max_aniso <= skid_valid ? skid_max_aniso : desc_max_aniso;
+      r0_lod_bias <= skid_valid ? skid_lod_bias : in_desc[DESC_LOD_BIAS_LSB +: 8];
     end
   end
 
-  // stage 1: align the mantissa
-  // X is kept as J plus a carry, which stage 2 adds, to keep the negation out of this stage.
-  logic [23:0] s1_j [COORDS];
-  logic        s1_carry [COORDS];
+  // stage 1: wrap reduction, derivatives, their magnitudes, p_max, p_min and the major axis
+  logic [21:0] s1_xr [COORDS];
 
-  for (genvar c = 0; c < COORDS; c++) begin : g_align
-    logic [23:0] shifted;
-    logic        sticky;
+  for (genvar c = 0; c < COORDS; c++) begin : g_wrap
+    logic [23:0] x;
+    logic [3:0]  log_size;
+    logic        clamp;
+    logic [23:0] mask;
 
-    assign shifted = r0_mag[c] >> r0_shift[c];
-    assign sticky = (r0_mag[c] & ~(24'hffffff << r0_shift[c])) != 24'd0;
+    assign x = r0_j[c] + 24'(r0_carry[c]);
+    assign log_size = (c % 2 == 1) ? r0_tex[SLOT_LOG_HEIGHT_LSB +: 4] : r0_tex[SLOT_LOG_WIDTH_LSB +: 4];
+    assign clamp = (c % 2 == 1) ? r0_tex[SLOT_CLAMP_V_BIT] : r0_tex[SLOT_CLAMP_U_BIT];
+    assign mask = ~(24'hffffff << (5'(log_size) + 5'd8));
 
     always_comb begin
-      if (r0_sat[c])
-        s1_j[c] = r0_sign[c] ? 24'h800000 : 24'h7fffff;
-      else if (r0_nan[c])
-        s1_j[c] = 24'd0;
+      if (!clamp)
+        s1_xr[c] = 22'(x & mask);
+      else if (x[23:21] == 3'b000 || x[23:21] == 3'b111)
+        s1_xr[c] = x[21:0];
       else
-        s1_j[c] = r0_sign[c] ? ~shifted : shifted;
-      s1_carry[c] = !r0_sat[c] && !r0_nan[c] && r0_sign[c] && !sticky;
+        s1_xr[c] = x[23] ? 22'h200000 : 22'h1fffff;
     end
+  end
+
+  // derivative k: dux, dvx, duy, dvy as the difference of coordinates hi and lo
+  localparam int DIFF_HI [4] = '{2, 3, 4, 5};
+  localparam int DIFF_LO [4] = '{0, 1, 0, 1};
+
+  logic [24:0] s1_diff [4];
+  logic [23:0] s1_size [4];
+
+  for (genvar k = 0; k < 4; k++) begin : g_diff
+    logic [24:0] hi;
+    logic [24:0] lo;
+    logic [24:0] forward;
+    logic [23:0] backward;
+
+    assign hi = {r0_j[DIFF_HI[k]][23], r0_j[DIFF_HI[k]]};
+    assign lo = {r0_j[DIFF_LO[k]][23], r0_j[DIFF_LO[k]]};
+    assign forward = hi + ~lo + 25'(r0_carry[DIFF_HI[k]]) + 25'(!r0_carry[DIFF_LO[k]]);
+    assign backward = 24'(lo + ~hi + 25'(r0_carry[DIFF_LO[k]]) + 25'(!r0_carry[DIFF_HI[k]]));
+    assign s1_diff[k] = forward;
+    assign s1_size[k] = forward[24] ? backward : 24'(forward);
+  end
+
+  logic        s1_major_x;
+  logic [23:0] s1_pmax;
+  logic [23:0] s1_pmin;
+  logic [24:0] s1_major [2];
+
+  always_comb begin
+    logic ge_x;
+    logic ge_y;
+    logic [23:0] len_x;
+    logic [23:0] len_y;
+
+    ge_x = s1_size[0] >= s1_size[1];
+    ge_y = s1_size[2] >= s1_size[3];
+    len_x = ge_x ? s1_size[0] : s1_size[1];
+    len_y = ge_y ? s1_size[2] : s1_size[3];
+    case ({ge_x, ge_y})
+      2'b11: s1_major_x = s1_size[0] >= s1_size[2];
+      2'b10: s1_major_x = s1_size[0] >= s1_size[3];
+      2'b01: s1_major_x = s1_size[1] >= s1_size[2];
+      default: s1_major_x = s1_size[1] >= s1_size[3];
+    endcase
+    s1_pmax = s1_major_x ? len_x : len_y;
+    s1_pmin = s1_major_x ? len_y : len_x;
+    s1_major[0] = s1_major_x ? s1_diff[0] : s1_diff[2];
+    s1_major[1] = s1_major_x ? s1_diff[1] : s1_diff[3];
   end
 
   logic                r1_valid;
-  logic [23:0]         r1_j [COORDS];
-  logic                r1_carry [COORDS];
+  logic [21:0]         r1_xr [COORDS];
+  logic [23:0]         r1_pmax;
+  logic [23:0]         r1_pmin;
+  logic [24:0]         r1_major [2];
   logic [TEX_BITS-1:0] r1_tex;
   logic [4:0]          r1_max_aniso;
   logic [7:0]          r1_lod_bias;
@@ -205,66 +258,75 @@ module tmu_front
   end
 
   always_ff @(posedge clk) begin
-    if (adv && r0_valid) begin
-      r1_j <= s1_j;
-      r1_carry <= s1_carry;
+    if (adv) begin
+      r1_xr <= s1_xr;
+      r1_pmax <= s1_pmax;
+      r1_pmin <= s1_pmin;
+      r1_major <= s1_major;
       r1_tex <= r0_tex;
       r1_max_aniso <= r0_max_aniso;
       r1_lod_bias <= r0_lod_bias;
     end
   end
 
-  // stage 2: wrap reduction, derivatives and their magnitudes
-  logic [21:0] s2_xr [COORDS];
+  // stage 2: anisotropy ratio, its reciprocal R(N) and log2a(p_max)
+  logic [16:1] s2_reach;
 
-  for (genvar c = 0; c < COORDS; c++) begin : g_wrap
-    logic [23:0] x;
-    logic [3:0]  log_size;
-    logic        clamp;
-    logic [23:0] mask;
-
-    assign x = r1_j[c] + 24'(r1_carry[c]);
-    assign log_size = (c % 2 == 1) ? r1_tex[SLOT_LOG_HEIGHT_LSB +: 4] : r1_tex[SLOT_LOG_WIDTH_LSB +: 4];
-    assign clamp = (c % 2 == 1) ? r1_tex[SLOT_CLAMP_V_BIT] : r1_tex[SLOT_CLAMP_U_BIT];
-    assign mask = ~(24'hffffff << (5'(log_size) + 5'd8));
-
-    always_comb begin
-      if (!clamp)
-        s2_xr[c] = 22'(x & mask);
-      else if (x[23:21] == 3'b000 || x[23:21] == 3'b111)
-        s2_xr[c] = x[21:0];
-      else
-        s2_xr[c] = x[23] ? 22'h200000 : 22'h1fffff;
-    end
+  for (genvar n = 1; n <= 16; n++) begin : g_reach
+    assign s2_reach[n] = 28'(r1_pmin) * 28'(n) >= 28'(r1_pmax);
   end
 
-  // derivative k: dux, dvx, duy, dvy as the difference of coordinates hi and lo
-  localparam int DIFF_HI [4] = '{2, 3, 4, 5};
-  localparam int DIFF_LO [4] = '{0, 1, 0, 1};
+  logic [4:0]  s2_ratio;
+  logic [15:0] s2_recip;
+  logic [12:0] s2_log;
+  logic        s2_zero;
 
-  logic [24:0] s2_diff [4];
-  logic [23:0] s2_size [4];
+  always_comb begin
+    logic [4:0] lead;
 
-  for (genvar k = 0; k < 4; k++) begin : g_diff
-    logic [24:0] hi;
-    logic [24:0] lo;
-    logic [24:0] forward;
-    logic [23:0] backward;
+    s2_ratio = r1_max_aniso;
+    for (int n = 16; n >= 1; n--)
+      if (s2_reach[n] && 5'(n) <= r1_max_aniso)
+        s2_ratio = 5'(n);
+    if (r1_tex[SLOT_FILTER_LSB +: 2] != FILTER_ANISO)
+      s2_ratio = 5'd1;
 
-    assign hi = {r1_j[DIFF_HI[k]][23], r1_j[DIFF_HI[k]]};
-    assign lo = {r1_j[DIFF_LO[k]][23], r1_j[DIFF_LO[k]]};
-    assign forward = hi + ~lo + 25'(r1_carry[DIFF_HI[k]]) + 25'(!r1_carry[DIFF_LO[k]]);
-    assign backward = 24'(lo + ~hi + 25'(r1_carry[DIFF_LO[k]]) + 25'(!r1_carry[DIFF_HI[k]]));
-    assign s2_diff[k] = forward;
-    assign s2_size[k] = forward[24] ? backward : 24'(forward);
+    // R(1) is unused and left 0, so the probe step of a 1:1 quad is 0
+    case (s2_ratio)
+      5'd2: s2_recip = 16'd32768;
+      5'd3: s2_recip = 16'd21845;
+      5'd4: s2_recip = 16'd16384;
+      5'd5: s2_recip = 16'd13107;
+      5'd6: s2_recip = 16'd10923;
+      5'd7: s2_recip = 16'd9362;
+      5'd8: s2_recip = 16'd8192;
+      5'd9: s2_recip = 16'd7282;
+      5'd10: s2_recip = 16'd6554;
+      5'd11: s2_recip = 16'd5958;
+      5'd12: s2_recip = 16'd5461;
+      5'd13: s2_recip = 16'd5041;
+      5'd14: s2_recip = 16'd4681;
+      5'd15: s2_recip = 16'd4369;
+      5'd16: s2_recip = 16'd4096;
+      default: s2_recip = 16'd0;
+    endcase
+
+    lead = 5'd0;
+    for (int b = 1; b < 24; b++)
+      if (r1_pmax[b])
+        lead = 5'(b);
+    s2_log = {lead - 5'd8, 8'((r1_pmax << (5'd23 - lead)) >> 15)};
+    s2_zero = r1_pmax == 24'd0;
   end
 
   logic                r2_valid;
   logic [21:0]         r2_xr [COORDS];
-  logic [24:0]         r2_diff [4];
-  logic [23:0]         r2_size [4];
+  logic [24:0]         r2_major [2];
+  logic [4:0]          r2_ratio;
+  logic [15:0]         r2_recip;
+  logic [12:0]         r2_log;
+  logic                r2_zero;
   logic [TEX_BITS-1:0] r2_tex;
-  logic [4:0]          r2_max_aniso;
   logic [7:0]          r2_lod_bias;
 
   always_ff @(posedge clk) begin
@@ -275,162 +337,28 @@ module tmu_front
   end
 
   always_ff @(posedge clk) begin
-    if (adv && r1_valid) begin
-      r2_xr <= s2_xr;
-      r2_diff <= s2_diff;
-      r2_size <= s2_size;
+    if (adv) begin
+      r2_xr <= r1_xr;
+      r2_major <= r1_major;
+      r2_ratio <= s2_ratio;
+      r2_recip <= s2_recip;
+      r2_log <= s2_log;
+      r2_zero <= s2_zero;
       r2_tex <= r1_tex;
-      r2_max_aniso <= r1_max_aniso;
       r2_lod_bias <= r1_lod_bias;
     end
   end
 
-  // stage 3: len_x, len_y, p_max, p_min and the major axis, from parallel compares
-  logic        s3_major_x;
-  logic [23:0] s3_pmax;
-  logic [23:0] s3_pmin;
-  logic [24:0] s3_major [2];
-
-  always_comb begin
-    logic ge_x;
-    logic ge_y;
-    logic [23:0] len_x;
-    logic [23:0] len_y;
-
-    ge_x = r2_size[0] >= r2_size[1];
-    ge_y = r2_size[2] >= r2_size[3];
-    len_x = ge_x ? r2_size[0] : r2_size[1];
-    len_y = ge_y ? r2_size[2] : r2_size[3];
-    case ({ge_x, ge_y})
-      2'b11: s3_major_x = r2_size[0] >= r2_size[2];
-      2'b10: s3_major_x = r2_size[0] >= r2_size[3];
-      2'b01: s3_major_x = r2_size[1] >= r2_size[2];
-      default: s3_major_x = r2_size[1] >= r2_size[3];
-    endcase
-    s3_pmax = s3_major_x ? len_x : len_y;
-    s3_pmin = s3_major_x ? len_y : len_x;
-    s3_major[0] = s3_major_x ? r2_diff[0] : r2_diff[2];
-    s3_major[1] = s3_major_x ? r2_diff[1] : r2_diff[3];
-  end
-
-  logic                r3_valid;
-  logic [21:0]         r3_xr [COORDS];
-  logic [23:0]         r3_pmax;
-  logic [23:0]         r3_pmin;
-  logic [24:0]         r3_major [2];
-  logic [TEX_BITS-1:0] r3_tex;
-  logic [4:0]          r3_max_aniso;
-  logic [7:0]          r3_lod_bias;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      r3_valid <= 1'b0;
-    else if (adv)
-      r3_valid <= r2_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    if (adv && r2_valid) begin
-      r3_xr <= r2_xr;
-      r3_pmax <= s3_pmax;
-      r3_pmin <= s3_pmin;
-      r3_major <= s3_major;
-      r3_tex <= r2_tex;
-      r3_max_aniso <= r2_max_aniso;
-      r3_lod_bias <= r2_lod_bias;
-    end
-  end
-
-  // stage 4: anisotropy ratio, its reciprocal R(N) and log2a(p_max)
-  logic [16:1] s4_reach;
-
-  for (genvar n = 1; n <= 16; n++) begin : g_reach
-    assign s4_reach[n] = 28'(r3_pmin) * 28'(n) >= 28'(r3_pmax);
-  end
-
-  logic [4:0]  s4_ratio;
-  logic [15:0] s4_recip;
-  logic [12:0] s4_log;
-  logic        s4_zero;
-
-  always_comb begin
-    logic [4:0] lead;
-
-    s4_ratio = r3_max_aniso;
-    for (int n = 16; n >= 1; n--)
-      if (s4_reach[n] && 5'(n) <= r3_max_aniso)
-        s4_ratio = 5'(n);
-    if (r3_tex[SLOT_FILTER_LSB +: 2] != FILTER_ANISO)
-      s4_ratio = 5'd1;
-
-    // R(1) is unused and left 0, so the probe step of a 1:1 quad is 0
-    case (s4_ratio)
-      5'd2: s4_recip = 16'd32768;
-      5'd3: s4_recip = 16'd21845;
-      5'd4: s4_recip = 16'd16384;
-      5'd5: s4_recip = 16'd13107;
-      5'd6: s4_recip = 16'd10923;
-      5'd7: s4_recip = 16'd9362;
-      5'd8: s4_recip = 16'd8192;
-      5'd9: s4_recip = 16'd7282;
-      5'd10: s4_recip = 16'd6554;
-      5'd11: s4_recip = 16'd5958;
-      5'd12: s4_recip = 16'd5461;
-      5'd13: s4_recip = 16'd5041;
-      5'd14: s4_recip = 16'd4681;
-      5'd15: s4_recip = 16'd4369;
-      5'd16: s4_recip = 16'd4096;
-      default: s4_recip = 16'd0;
-    endcase
-
-    lead = 5'd0;
-    for (int b = 1; b < 24; b++)
-      if (r3_pmax[b])
-        lead = 5'(b);
-    s4_log = {lead - 5'd8, 8'((r3_pmax << (5'd23 - lead)) >> 15)};
-    s4_zero = r3_pmax == 24'd0;
-  end
-
-  logic                r4_valid;
-  logic [21:0]         r4_xr [COORDS];
-  logic [24:0]         r4_major [2];
-  logic [4:0]          r4_ratio;
-  logic [15:0]         r4_recip;
-  logic [12:0]         r4_log;
-  logic                r4_zero;
-  logic [TEX_BITS-1:0] r4_tex;
-  logic [7:0]          r4_lod_bias;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      r4_valid <= 1'b0;
-    else if (adv)
-      r4_valid <= r3_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    if (adv && r3_valid) begin
-      r4_xr <= r3_xr;
-      r4_major <= r3_major;
-      r4_ratio <= s4_ratio;
-      r4_recip <= s4_recip;
-      r4_log <= s4_log;
-      r4_zero <= s4_zero;
-      r4_tex <= r3_tex;
-      r4_lod_bias <= r3_lod_bias;
-    end
-  end
-
-  // stage 5: lambda, and d * R(N) as two byte products
-  logic signed [13:0] s5_lambda;
-  logic signed [33:0] s5_low [2];
-  logic signed [33:0] s5_high [2];
+  // stage 3: lambda, d * R(N) as two byte products, the probe step s and the level selection
+  logic signed [13:0] s3_lambda;
+  logic signed [33:0] s3_low [2];
+  logic signed [33:0] s3_high [2];
 
   always_comb begin
     logic [10:0] ratio_log;
 
     // log2a(N * 256)
-    case (r4_ratio)
+    case (r2_ratio)
       5'd2: ratio_log = 11'd256;
       5'd3: ratio_log = 11'd384;
       5'd4: ratio_log = 11'd512;
@@ -448,52 +376,23 @@ module tmu_front
       5'd16: ratio_log = 11'd1024;
       default: ratio_log = 11'd0;
     endcase
-    s5_lambda = 14'(signed'(r4_log)) - 14'(ratio_log) + (14'(signed'(r4_lod_bias)) <<< 4);
+    s3_lambda = 14'(signed'(r2_log)) - 14'(ratio_log) + (14'(signed'(r2_lod_bias)) <<< 4);
   end
 
   for (genvar a = 0; a < 2; a++) begin : g_step_product
-    assign s5_low[a] = signed'(r4_major[a]) * signed'({1'b0, r4_recip[7:0]});
-    assign s5_high[a] = signed'(r4_major[a]) * signed'({1'b0, r4_recip[15:8]});
+    assign s3_low[a] = signed'(r2_major[a]) * signed'({1'b0, r2_recip[7:0]});
+    assign s3_high[a] = signed'(r2_major[a]) * signed'({1'b0, r2_recip[15:8]});
   end
 
-  logic                r5_valid;
-  logic [21:0]         r5_xr [COORDS];
-  logic [4:0]          r5_ratio;
-  logic signed [13:0]  r5_lambda;
-  logic                r5_zero;
-  logic signed [33:0]  r5_low [2];
-  logic signed [33:0]  r5_high [2];
-  logic [TEX_BITS-1:0] r5_tex;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      r5_valid <= 1'b0;
-    else if (adv)
-      r5_valid <= r4_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    if (adv && r4_valid) begin
-      r5_xr <= r4_xr;
-      r5_ratio <= r4_ratio;
-      r5_lambda <= s5_lambda;
-      r5_zero <= r4_zero;
-      r5_low <= s5_low;
-      r5_high <= s5_high;
-      r5_tex <= r4_tex;
-    end
-  end
-
-  // stage 6: probe step s and the level selection
-  logic signed [23:0] s6_step [2];
-  logic [3:0]         s6_level;
-  logic [7:0]         s6_fraction;
+  logic signed [23:0] s3_step [2];
+  logic [3:0]         s3_level;
+  logic [7:0]         s3_fraction;
 
   for (genvar a = 0; a < 2; a++) begin : g_step
     logic signed [41:0] product;
 
-    assign product = (42'(r5_high[a]) <<< 8) + 42'(r5_low[a]);
-    assign s6_step[a] = 24'(product >>> 16);
+    assign product = (42'(s3_high[a]) <<< 8) + 42'(s3_low[a]);
+    assign s3_step[a] = 24'(product >>> 16);
   end
 
   always_comb begin
@@ -502,126 +401,126 @@ module tmu_front
     logic signed [6:0] nearest;
     logic signed [5:0] floor_level;
 
-    maxlev = r5_tex[SLOT_LEVELS_LSB +: 4] - 4'd1;
-    biased = 15'(r5_lambda) + 15'sd128;
+    maxlev = r2_tex[SLOT_LEVELS_LSB +: 4] - 4'd1;
+    biased = 15'(s3_lambda) + 15'sd128;
     nearest = 7'(biased >>> 8);
-    floor_level = r5_lambda[13:8];
-    s6_level = 4'd0;
-    s6_fraction = 8'd0;
-    if (r5_tex[SLOT_FILTER_LSB +: 2] == FILTER_BILINEAR) begin
-      if (r5_zero || nearest < 0)
-        s6_level = 4'd0;
+    floor_level = s3_lambda[13:8];
+    s3_level = 4'd0;
+    s3_fraction = 8'd0;
+    if (r2_tex[SLOT_FILTER_LSB +: 2] == FILTER_BILINEAR) begin
+      if (r2_zero || nearest < 0)
+        s3_level = 4'd0;
       else if (nearest > signed'({3'd0, maxlev}))
-        s6_level = maxlev;
+        s3_level = maxlev;
       else
-        s6_level = nearest[3:0];
-    end else if (!r5_zero && r5_lambda >= 0) begin
+        s3_level = nearest[3:0];
+    end else if (!r2_zero && s3_lambda >= 0) begin
       if (floor_level >= signed'({2'd0, maxlev})) begin
-        s6_level = maxlev;
+        s3_level = maxlev;
       end else begin
-        s6_level = floor_level[3:0];
-        s6_fraction = r5_lambda[7:0];
+        s3_level = floor_level[3:0];
+        s3_fraction = s3_lambda[7:0];
       end
     end
   end
 
-  logic                r6_valid;
-  logic [21:0]         r6_xr [COORDS];
-  logic signed [23:0]  r6_step [2];
-  logic [4:0]          r6_ratio;
-  logic [3:0]          r6_level;
-  logic [7:0]          r6_fraction;
-  logic [TEX_BITS-1:0] r6_tex;
+  logic                r3_valid;
+  logic [21:0]         r3_xr [COORDS];
+  logic signed [23:0]  r3_step [2];
+  logic [4:0]          r3_ratio;
+  logic [3:0]          r3_level;
+  logic [7:0]          r3_fraction;
+  logic [TEX_BITS-1:0] r3_tex;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      r6_valid <= 1'b0;
+      r3_valid <= 1'b0;
     else if (adv)
-      r6_valid <= r5_valid;
+      r3_valid <= r2_valid;
   end
 
   always_ff @(posedge clk) begin
-    if (adv && r5_valid) begin
-      r6_xr <= r5_xr;
-      r6_step <= s6_step;
-      r6_ratio <= r5_ratio;
-      r6_level <= s6_level;
-      r6_fraction <= s6_fraction;
-      r6_tex <= r5_tex;
+    if (adv) begin
+      r3_xr <= r2_xr;
+      r3_step <= s3_step;
+      r3_ratio <= r2_ratio;
+      r3_level <= s3_level;
+      r3_fraction <= s3_fraction;
+      r3_tex <= r2_tex;
     end
   end
 
-  // stage 7: P_p = Xr_p + o_0, with o_0 = floor((1 - N) s / 2), as (2 Xr_p - (N - 1) s) >> 1
-  logic [21:0] s7_pos [COORDS];
+  // stage 4: P_p = Xr_p + o_0, with o_0 = floor((1 - N) s / 2), as (2 Xr_p - (N - 1) s) >> 1
+  logic [21:0] s4_pos [COORDS];
 
   for (genvar a = 0; a < 2; a++) begin : g_offset_axis
     logic signed [28:0] spread;
 
-    assign spread = signed'({1'b0, 4'(r6_ratio - 5'd1)}) * r6_step[a];
+    assign spread = signed'({1'b0, 4'(r3_ratio - 5'd1)}) * r3_step[a];
 
     for (genvar p = 0; p < PIXELS; p++) begin : g_offset
       logic signed [28:0] twice;
       logic signed [27:0] sum;
 
-      assign twice = (29'(signed'(r6_xr[2*p+a])) <<< 1) - spread;
+      assign twice = (29'(signed'(r3_xr[2*p+a])) <<< 1) - spread;
       assign sum = 28'(twice >>> 1);
 
       always_comb begin
         if (sum > 28'sh1fffff)
-          s7_pos[2*p+a] = 22'h1fffff;
+          s4_pos[2*p+a] = 22'h1fffff;
         else if (sum < -28'sh200000)
-          s7_pos[2*p+a] = 22'h200000;
+          s4_pos[2*p+a] = 22'h200000;
         else
-          s7_pos[2*p+a] = sum[21:0];
+          s4_pos[2*p+a] = sum[21:0];
       end
     end
   end
 
-  logic                r7_valid;
-  logic [21:0]         r7_pos [COORDS];
-  logic signed [23:0]  r7_step [2];
-  logic [4:0]          r7_ratio;
-  logic [3:0]          r7_level;
-  logic [7:0]          r7_fraction;
-  logic [TEX_BITS-1:0] r7_tex;
+  logic                r4_valid;
+  logic [21:0]         r4_pos [COORDS];
+  logic signed [23:0]  r4_step [2];
+  logic [4:0]          r4_ratio;
+  logic [3:0]          r4_level;
+  logic [7:0]          r4_fraction;
+  logic [TEX_BITS-1:0] r4_tex;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      r7_valid <= 1'b0;
+      r4_valid <= 1'b0;
     else if (adv)
-      r7_valid <= r6_valid;
+      r4_valid <= r3_valid;
   end
 
   always_ff @(posedge clk) begin
-    if (adv && r6_valid) begin
-      r7_pos <= s7_pos;
-      r7_step <= r6_step;
-      r7_ratio <= r6_ratio;
-      r7_level <= r6_level;
-      r7_fraction <= r6_fraction;
-      r7_tex <= r6_tex;
+    if (adv) begin
+      r4_pos <= s4_pos;
+      r4_step <= r3_step;
+      r4_ratio <= r3_ratio;
+      r4_level <= r3_level;
+      r4_fraction <= r3_fraction;
+      r4_tex <= r3_tex;
     end
   end
 
-  // stage 8: H_p = P_p >> L and the short header test on D_p = H_p - H_0
-  logic [21:0] s8_h [COORDS];
-  logic [5:0]  s8_near;
-  logic        s8_long;
-  logic [4:0]  s8_left;
+  // stage 5: H_p = P_p >> L and the short header test on D_p = H_p - H_0
+  logic [21:0] s5_h [COORDS];
+  logic [5:0]  s5_near;
+  logic        s5_long;
+  logic [4:0]  s5_left;
 
   for (genvar c = 0; c < COORDS; c++) begin : g_level_shift
-    assign s8_h[c] = 22'(signed'(r7_pos[c]) >>> r7_level);
+    assign s5_h[c] = 22'(signed'(r4_pos[c]) >>> r4_level);
   end
 
   for (genvar c = 2; c < COORDS; c++) begin : g_near
     logic [22:0] d;
 
-    assign d = {s8_h[c][21], s8_h[c]} - {s8_h[c%2][21], s8_h[c%2]};
-    assign s8_near[c-2] = 12'(d >> 11) == 12'h000 || 12'(d >> 11) == 12'hfff;
+    assign d = {s5_h[c][21], s5_h[c]} - {s5_h[c%2][21], s5_h[c%2]};
+    assign s5_near[c-2] = 12'(d >> 11) == 12'h000 || 12'(d >> 11) == 12'hfff;
   end
 
-  assign s8_long = !(&s8_near);
-  assign s8_left = r7_ratio - 5'd1 + 5'(s8_long);
+  assign s5_long = !(&s5_near);
+  assign s5_left = r4_ratio - 5'd1 + 5'(s5_long);
 
   // stage F: the sequencer's quad
   logic                f_valid;
@@ -636,15 +535,15 @@ module tmu_front
     if (!rst_n)
       f_valid <= 1'b0;
     else if (adv)
-      f_valid <= r7_valid;
+      f_valid <= r4_valid;
   end
 
   always_ff @(posedge clk) begin
-    if (adv && r7_valid) begin
-      f_h <= s8_h;
-      f_step <= r7_step;
-      f_long <= s8_long;
-      f_slot_info <= {r7_ratio, r7_fraction, r7_level, r7_tex};
+    if (adv) begin
+      f_h <= s5_h;
+      f_step <= r4_step;
+      f_long <= s5_long;
+      f_slot_info <= {r4_ratio, r4_fraction, r4_level, r4_tex};
     end
   end
 
@@ -666,7 +565,7 @@ module tmu_front
       f_left <= 5'd0;
       f_index <= 2'd0;
     end else if (adv) begin
-      f_left <= s8_left;
+      f_left <= s5_left;
       f_index <= 2'd0;
     end else if (emit) begin
       f_left <= f_left - 5'd1;
@@ -766,8 +665,8 @@ module tmu_front
     if (!rst_n)
       idle <= 1'b1;
     else
-      idle <= !(take || skid_valid || r0_valid || r1_valid || r2_valid || r3_valid || r4_valid
-                || r5_valid || r6_valid || r7_valid || !adv || emit || (e_valid && !e_fire));
+      idle <= !(take || skid_valid || r0_valid || r1_valid || r2_valid || r3_valid || r4_valid || !adv || emit
+                || (e_valid && !e_fire));
   end
 
 endmodule

@@ -9,7 +9,7 @@ package tmu_pkg;
 
   // fixed latencies of the arithmetic pipelines
   localparam int AG_LATENCY = 3;
-  localparam int CONV_LATENCY = 3;
+  localparam int CONV_LATENCY = 6;
   localparam int BANK_LATENCY = 7;
 
   // formats and filters
