@@ -1,0 +1,9 @@
+# setup repair with ideal clocks; hold waits for the tree
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_timing_helper -setup
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns

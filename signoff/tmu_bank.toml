@@ -1,0 +1,45 @@
+include = "signoff/tmu_bank.limits.toml"
+design = "designs/tmu_bank.json"
+
+[files]
+synth = "build/tmu_bank/synth.v"
+def = "build/tmu_bank/final.def"
+gds = "build/tmu_bank/final.gds"
+
+# texel data and tags, with the models of their wrappers' memories
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["tb/models/fakeram_32x46.v"]
+
+# port budgets: the scan chain at the shift budget, every other port at 150 ps
+# of the cycle on each side (constraints/tmu_bank.sdc gives the derivation)
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.15]
+output_ns = [0.0, 0.15]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tmu_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tmu_bank.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and are stitched by location after the first placement; the RTL ties scan_out low"
