@@ -1,0 +1,140 @@
+# make -f tools/tools.mk bank-synth | bank-place | top-synth | top-place | pictures | early
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+NLDM := $(ASAP7)/lib/NLDM
+LEFS := $(ASAP7)/lef
+
+BANK := $(ROOT)/build/tmu_bank
+TOP := $(ROOT)/build/tmu
+BANK_DESIGN ?= $(ROOT)/designs/tmu_bank.json
+TOP_DESIGN ?= $(ROOT)/design.json
+
+json_files = $(if $(wildcard $(1)),$(shell $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d.get("inc", [])))' $(1)))
+
+# a stamp changes only when the content of what it lists changes
+define stamp
+	@mkdir -p $(dir $(1))
+	@cd $(ROOT) && sha256sum $(2) > $(1).new
+	@cmp -s $(1).new $(1) || mv $(1).new $(1)
+	@rm -f $(1).new
+endef
+
+.PHONY: FORCE bank-synth bank-place top-synth top-place pictures early check
+FORCE:
+
+# synthesis
+BANK_MACRO_LIBS := $(NLDM)/fakeram_256x64.lib $(NLDM)/fakeram_32x46.lib
+TOP_MACRO_LIBS := $(NLDM)/fakeram7_64x256.lib $(NLDM)/fakeregfile_128x64.lib $(BANK)/tmu_bank_slow.lib
+
+$(BANK)/synth.stamp: FORCE
+	$(call stamp,$@,$(call json_files,$(BANK_DESIGN)) $(BANK_DESIGN) tools/synth.tcl constraints/tmu_bank.sdc)
+
+$(BANK)/synth.v: $(BANK)/synth.stamp
+	cd $(ROOT) && $(GATESYN) tools/synth.tcl design=$(BANK_DESIGN) sdc=constraints/tmu_bank.sdc out=$(BANK)/synth.run \
+		threads=$(THREADS) $(foreach lib,$(BANK_MACRO_LIBS),lib=$(lib)) > $(BANK)/synth.log 2>&1 || (tail -20 $(BANK)/synth.log; false)
+	cp $(BANK)/synth.run/synth.v $@
+	$(PYTHON) $(ROOT)/scripts/cell_report.py $@ > $(BANK)/synth_cells.txt
+	cat $(BANK)/synth_cells.txt
+
+# the reset synchronizers' test bypass muxes stay separate cells
+TOP_KEEP := u_reset_core u_reset_fabric
+
+$(TOP)/synth.stamp: FORCE
+	$(call stamp,$@,$(call json_files,$(TOP_DESIGN)) $(TOP_DESIGN) tools/synth.tcl tools/tools.mk constraints/tmu.sdc build/tmu_bank/tmu_bank_slow.lib)
+
+$(TOP)/synth.v: $(TOP)/synth.stamp $(BANK)/tmu_bank_slow.lib
+	cd $(ROOT) && $(GATESYN) tools/synth.tcl design=$(TOP_DESIGN) sdc=constraints/tmu.sdc out=$(TOP)/synth.run \
+		threads=$(THREADS) blackbox=tmu_bank $(foreach cell,$(TOP_KEEP),keep=$(cell)) $(foreach lib,$(TOP_MACRO_LIBS),lib=$(lib)) > $(TOP)/synth.log 2>&1 || (tail -20 $(TOP)/synth.log; false)
+	cp $(TOP)/synth.run/synth.v $@
+	$(PYTHON) $(ROOT)/scripts/cell_report.py $@ > $(TOP)/synth_cells.txt
+	cat $(TOP)/synth_cells.txt
+
+bank-synth: $(BANK)/synth.v
+top-synth: $(TOP)/synth.v
+
+# floorplan and placement in the stock flow, with the router's own binary;
+# it starts again from the floorplan whenever the netlist or a flow file changes
+orfs = $(MAKE) --no-print-directory -C $(1)/orfs -f $(FLOW_HOME)/Makefile -f $(ROOT)/tools/orfs_extra.mk \
+	DESIGN_CONFIG=$(ROOT)/flow/$(2)/config.mk EXPORT_TCL=$(ROOT)/flow/scripts/export.tcl \
+	WORK_HOME=$(1)/orfs OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) FLOW_VARIANT=base
+results = $(1)/orfs/results/asap7/$(2)/base
+
+FLOW_FILES = flow/asap7.mk flow/scripts/*.tcl
+
+define place_level
+$(1)/flow.stamp: FORCE
+	$$(call stamp,$$@,flow/$(2)/*.mk flow/$(2)/*.tcl $(FLOW_FILES) constraints/$(2).sdc)
+
+$(1)/netlist.stamp: $(1)/synth.v FORCE
+	$$(call stamp,$$@,$(1)/synth.v)
+
+$(1)/placed.stamp: $(1)/netlist.stamp $(1)/flow.stamp $(3)
+	rm -rf $(call results,$(1),$(2)) $(1)/orfs/logs $(1)/orfs/reports $(1)/orfs/objects
+	mkdir -p $(call results,$(1),$(2))
+	cp $(1)/synth.v $(call results,$(1),$(2))/1_2_yosys.v
+	cp $(ROOT)/constraints/$(2).sdc $(call results,$(1),$(2))/1_2_yosys.sdc
+	$$(call orfs,$(1),$(2)) -o $(call results,$(1),$(2))/1_2_yosys.v -o $(call results,$(1),$(2))/1_2_yosys.sdc place \
+		> $(1)/place.log 2>&1 || (tail -40 $(1)/place.log; false)
+	$$(call orfs,$(1),$(2)) VIEW_CORNER=slow EXPORT_DIR=$(1) WRITE_VIEWS=$(4) export-level > $(1)/export_slow.log 2>&1 || (tail -20 $(1)/export_slow.log; false)
+	$(if $(filter 1,$(4)),for corner in typical fast; do $$(call orfs,$(1),$(2)) VIEW_CORNER=$$$$corner EXPORT_DIR=$(1) WRITE_VIEWS=1 \
+		export-level > $(1)/export_$$$$corner.log 2>&1 || { tail -20 $(1)/export_$$$$corner.log; exit 1; }; done)
+	cat $(1)/placed_wns.txt
+	touch $$@
+endef
+
+$(eval $(call place_level,$(BANK),tmu_bank,,1))
+$(eval $(call place_level,$(TOP),tmu,$(BANK)/placed.stamp,0))
+
+$(BANK)/tmu_bank_slow.lib $(BANK)/tmu_bank.lef: $(BANK)/placed.stamp
+
+bank-place: $(BANK)/placed.stamp pictures-bank check-bank
+top-place: $(TOP)/placed.stamp pictures-top check-top
+
+# pictures of the placed levels, drawn by openroad from the DEF
+PICTURE_BASE_LEFS = $(LEFS)/asap7_tech_1x_201209.lef $(LEFS)/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(LEFS)/asap7sc7p5t_28_R_1x_220121a.lef $(LEFS)/asap7sc7p5t_28_SL_1x_220121a.lef
+
+pictures-bank: $(ROOT)/runs/tmu_bank_placed.png
+pictures-top: $(ROOT)/runs/tmu_placed.png
+pictures: pictures-bank pictures-top
+
+$(ROOT)/runs/tmu_bank_placed.png: $(BANK)/placed.stamp
+	PICTURE_LEFS="$(PICTURE_BASE_LEFS) $(LEFS)/fakeram_256x64.lef $(LEFS)/fakeram_32x46.lef" \
+	PICTURE_DEF=$(BANK)/placed.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -no_init -threads $(THREADS) -exit $(ROOT)/flow/scripts/picture.tcl > $(BANK)/picture.log 2>&1
+
+$(ROOT)/runs/tmu_placed.png: $(TOP)/placed.stamp
+	PICTURE_LEFS="$(PICTURE_BASE_LEFS) $(LEFS)/fakeram7_64x256.lef $(LEFS)/fakeregfile_128x64.lef $(BANK)/tmu_bank.lef" \
+	PICTURE_DEF=$(TOP)/placed.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -no_init -threads $(THREADS) -exit $(ROOT)/flow/scripts/picture.tcl > $(TOP)/picture.log 2>&1
+
+# floorplan and scan targets, held to the placed DEF
+check-bank: $(BANK)/placed.stamp
+	cd $(ROOT) && $(PYTHON) scripts/check_floorplan.py tmu_bank $(BANK)
+
+check-top: $(TOP)/placed.stamp
+	cd $(ROOT) && $(PYTHON) scripts/check_floorplan.py tmu $(TOP)
+
+check: check-bank check-top
+
+# constraints and taps before routing, at each level, each in a folder of its own
+early: $(BANK)/placed.stamp
+	cd $(ROOT) && signoff run signoff/tmu_bank.toml -j $(THREADS) --out build/signoff/tmu_bank_early --early build/tmu_bank/placed.def
+	cd $(ROOT) && if [ -f build/tmu/placed.def ]; then \
+		signoff run signoff/tmu.toml -j $(THREADS) --out build/signoff/tmu_early --early build/tmu/placed.def; \
+	else signoff run signoff/tmu.toml -j $(THREADS) --out build/signoff/tmu_early --early build/tmu/synth.v; fi
+
+# equivalence of the bank's placed netlist with its RTL, under a name that the
+# project's Makefile can use without naming the tool
+include $(ROOT)/tools/eqcheck.mk
+.PHONY: equivalence equivalence-fault
+equivalence: eqcheck-bank
+equivalence-fault: eqcheck-bank-fault
