@@ -28,9 +28,7 @@
     "rtl/tmu_tap_addrgen.sv",
     "rtl/tmu_tap_queue.sv"
   ],
-  "inc": [
-    "rtl"
-  ],
+  "inc": [],
   "clocks": [
     {
       "port": "clk",
@@ -62,9 +60,7 @@
       "tb/tmu_tb_ahb.sv",
       "tb/tmu_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
       "tests/cases"
     ],

@@ -7,9 +7,7 @@
     "rtl/tmu_data_ram.sv",
     "rtl/tmu_tag_ram.sv"
   ],
-  "inc": [
-    "rtl"
-  ],
+  "inc": [],
   "clocks": [
     {
       "port": "clk",
@@ -50,10 +48,7 @@
       "tb/tmu_tb_ahb.sv",
       "tb/tmu_tb.sv"
     ],
-    "inc": [
-      "rtl",
-      "tb"
-    ],
+    "inc": [],
     "data": [
       "tests/cases"
     ],

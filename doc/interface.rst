@@ -87,8 +87,9 @@ port                   dir   width  description
 
 The memory side may send a beat only while it holds a credit, and spends one
 credit on each beat. After a core reset it holds no credit, and the TMU then
-returns one credit for each of its four fill buffer entries, one a cycle. The
-beats of one request arrive in order. Beats of different requests may
+returns four credits, one a cycle. Every beat is written on in the cycle after
+it arrives, so the fill buffer is a single beat register and the four credits
+only bound the beats in flight. The beats of one request arrive in order. Beats of different requests may
 interleave. A beat whose tag has no outstanding request is dropped and counted
 in FILL_DROPPED, and its credit is returned.
 
@@ -113,9 +114,9 @@ port               dir   width  description
 `ahb_hresp`        out   1      response: 0 OKAY, 1 ERROR
 =================  ====  =====  ==============================================
 
-A transfer other than 32 bits, or to an address without a register, gets an
-ERROR response. Writes to read-only registers are ignored with an OKAY
-response.
+Address bits [31:8] are ignored. A transfer other than 32 bits, or to an
+offset that is not word-aligned or lies beyond 0x24, gets an ERROR response.
+Writes to read-only registers are ignored with an OKAY response.
 
 Registers
 ---------
@@ -143,14 +144,22 @@ COMMAND starts a command in the core and sets BUSY, which clears when the core
 has finished it. LOAD first stops accepting requests and waits until every
 accepted request has returned its result. It then copies all four shadow bases
 into the core, clears every line and descriptor valid bit, sets LOADED and
-accepts requests again. INVALIDATE does the same without the copy. A write to
-COMMAND or to a base register while BUSY is high gets an ERROR response and
-changes nothing. The core accepts no request after a core reset until the first
-LOAD has finished (LOADED is 0 until then).
+accepts requests again. INVALIDATE does the same without the copy and leaves
+LOADED as it was. The drain ends when every unit of the core has been idle for 8
+cycles in a row. A write to COMMAND or to a base register while BUSY is high
+gets an ERROR response and changes nothing. A COMMAND write with neither bit
+set does nothing and does not set BUSY. The core accepts no request after a
+core reset until the first LOAD has finished (LOADED is 0 until then). BUSY
+follows the core, so after a fabric reset it still shows a command that the
+core is running.
 
 A register of the core domain (COMMAND, FILL_DROPPED, QUADS, LINE_MISSES) is
-reached by a handshake into the core. The data phase is extended with
-HREADYOUT low until the core answers, within 12 `hclk` cycles. While the core
+reached by a handshake into the core. The fabric side toggles a request, whose
+register index, write flag, command bits and shadow bases are held until the
+answer, and the core toggles its answer back. Each toggle crosses through a
+two-stage synchronizer. The data phase is extended with HREADYOUT low until the
+core answers, which takes 5 to 6 `hclk` cycles at the nominal clocks and at
+most 12. While the core
 is in reset (CORE_RESET high) such an access gets an ERROR response at once.
 Fabric-domain registers answer with no wait state.
 

@@ -295,7 +295,9 @@ Miss handling and replay
 ------------------------
 
 The bank pipeline has a fixed latency and never stalls. Each part carries a head
-flag, which the scheduler sets only on the oldest part not yet retired. A bank
+flag, which the scheduler sets only on the oldest part not yet retired: a part
+is issued as head when no older part is in flight between the scheduler's
+output register and the accumulator sum. A bank
 that misses on a head part requests the line, with one outstanding fill a bank.
 A miss on any other part requests nothing. Either way the bank returns its share
 of the part marked as missed. A fill write into a data or tag macro takes the
@@ -310,14 +312,20 @@ The accumulators retire parts in order and add the parts that hit. On the first
 missed part they drop it and every later part in flight, and the scheduler
 rewinds to that part. The expander reads the quad's header again, then the
 missed part's probe entry, and the scheduler reissues the group from the missed
-part once the banks have no fill outstanding. The replayed part is then the
+part once the banks have no fill outstanding and no part is in flight. The
+taps of the group that have already retired are left out when the group is
+split again, so every tap is added exactly once. Parts are told apart from
+those of before a rewind by an epoch bit. The replayed part is then the
 head, its lines have all been filled and nothing allocates between the fills
 and its lookup, so it hits and retires. A part needs at most one line a bank, so
 two ways always hold it.
 
 The queue has write, issue and retire pointers. All entries of a quad are freed
 together when its last part retires, so its header is still in the queue when
-a later group of the quad is replayed.
+a later group of the quad is replayed. The queue must therefore hold every
+entry of the largest quad (17 at 16:1 with a long header). Quad slots are taken
+and freed in circular order, so slot order is request order. A slot is freed
+when its quad's last part retires.
 
 The result skid buffer has two entries. When it is full as a quad's last part
 arrives, the accumulators treat that part as missed and the scheduler rewinds to
@@ -329,8 +337,13 @@ two different words of one data macro. The scheduler then splits the group into
 parts. Part 0 takes, in each bank, the lowest-numbered lane's tap, and every
 other tap of that bank in the same line whose word is the one already chosen for
 its macro or whose macro has no word yet. Later parts repeat this with the taps
-that are left. The group takes as many cycles as its most divided bank. At T < 4
-each part is further cut into beats of at most T taps a bank, in lane order.
+that are left. The group needs as many parts as its most divided bank. At T < 4
+each part is further cut into beats of at most T taps a bank, in lane order,
+and the expander sends at most one group every 4 / T cycles. The scheduler
+holds one group while it splits it, so a group that needs more than one part
+stops the groups behind it, which are sent again after it: a conflicting
+group costs about 7 cycles in a stream. Only conflict-free groups run at the
+full rate.
 
 Hit latency
 -----------

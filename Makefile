@@ -1,0 +1,35 @@
+include tools/tools.mk
+
+
+.PHONY: help cases model model-test bench bench-bank bench-top ci place synth
+
+help:
+	@echo "make ci          the checks that CI runs"
+	@echo "make bench       the testbench on the RTL at both levels, through sign-off"
+	@echo "make synth       synthesis of the bank and the top"
+	@echo "make place       both levels through placement, with pictures and floorplan checks"
+	@echo "make model       the protocol models (needs the rumur package)"
+	@echo "make model-test  the reference model's self-checks"
+	@echo "make cases       writes the testbench's input cases again"
+
+cases:
+	python3 tests/cases/gen_cases.py
+
+model:
+	sh proto/run.sh
+
+model-test:
+	python3 model/test_model.py
+
+# each run of sign-off gets its own folder, since a run empties it
+bench-top:
+	signoff run signoff/tmu.toml --only lock,design,bench --out build/signoff/bench-tmu
+
+bench-bank:
+	signoff run signoff/tmu_bank.toml --only lock,design,bench --out build/signoff/bench-tmu_bank
+
+bench: bench-top bench-bank
+
+synth: bank-synth top-synth
+
+place: bank-place top-place
