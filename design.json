@@ -76,9 +76,10 @@
       "+test=formats +seed=8",
       "+test=reset_core +seed=9",
       "+test=reset_fabric +seed=10",
-      "+test=reset_both +seed=11",
+      "+test=reset_both +seed=11 +verilator+rand+reset+2",
       "+test=ahb +seed=12"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/tmu_model.py",

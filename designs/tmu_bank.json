@@ -56,7 +56,8 @@
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload +seed=1"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/tmu_model.py",

@@ -176,7 +176,7 @@ reset         minimum length                              effect
 Both clocks must run during either reset. A reset may be asserted at any time
 and its deassertion may fall in any cycle of either clock.
 
-From the third rising edge of `clk` after `rst_n` falls until the reset has
+After the third rising edge of `clk` that follows the fall of `rst_n`, until the reset has
 ended and the synchronizer and the bank reset are done, `shd_req_ready`,
 `shd_rsp_valid`, `mem_req_valid` and `mem_fill_credit` are low, and fill beats
 are ignored. The reset pins reach only their synchronizers, so the outputs
@@ -185,7 +185,7 @@ the shader share `rst_n`, so requests and credits outstanding at the reset are
 forgotten on both sides. A beat that still arrives after the reset is dropped
 and counted.
 
-From the third rising edge of `hclk` after `hresetn` falls until the reset
+After the third rising edge of `hclk` that follows the fall of `hresetn`, until the reset
 has ended, `ahb_hreadyout` is high and `ahb_hresp` is OKAY, and the AHB slave
 takes no transfer. The core ignores fabric requests from the
 cycle in which it sees the fabric reset until the reset has ended, and a

@@ -1,0 +1,3 @@
+tb/tmu_tb_mem.sv
+tb/tmu_tb_ahb.sv
+tb/tmu_tb.sv
