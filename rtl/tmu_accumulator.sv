@@ -38,9 +38,9 @@ module tmu_accumulator
   output logic           results_empty
 );
 
-  // results between the retire decision and the shader: sum, accumulate, converter and output register
-  localparam int DEPTH = CONV_LATENCY + 4;
-  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  // result storage: the converter's stages and the two buffer entries
+  localparam int DEPTH = CONV_LATENCY + 2;
+  localparam int COUNT_BITS = $clog2(DEPTH + 3);
 
   // edge 8
   logic [3:0]       in_valid;
@@ -65,13 +65,15 @@ module tmu_accumulator
   logic        full;
   logic        retire;
   logic        rewind;
-  logic [COUNT_BITS-1:0] results;
+  logic        stall;
 
+  // A part is also dropped while a finished total waits for the converter and the sum stage is taken,
+  // because the two stages are held then.
   assign live = part_valid && part_epoch == epoch;
   assign missed = (in_valid & in_miss) != 4'd0;
   assign full = part_quad_last && !result_room;
-  assign retire = live && !missed && !full;
-  assign rewind = live && (missed || full);
+  assign retire = live && !missed && !full && !stall;
+  assign rewind = live && (missed || full || stall);
   assign quad_done = retire && part_quad_last;
 
   always_ff @(posedge clk) begin
@@ -99,25 +101,32 @@ module tmu_accumulator
       rewind_slot <= oldest_slot;
       rewind_group <= group;
       rewind_mask <= retired;
-      rewind_full <= full;
+      rewind_full <= full || stall;
     end
   end
 
-  // one entry is reserved for each accepted quad until the shader takes its result
-  logic pop;
+  // room counts the results in the converter and the buffer, empty counts every accepted quad
+  logic                  pop;
+  logic                  conv_take;
+  logic [COUNT_BITS-1:0] results;
   logic [COUNT_BITS-1:0] results_next;
+  logic [COUNT_BITS-1:0] stored;
+  logic [COUNT_BITS-1:0] stored_next;
 
   assign pop = rsp_valid && rsp_ready;
   assign results_next = results + COUNT_BITS'(quad_done) - COUNT_BITS'(pop);
+  assign stored_next = stored + COUNT_BITS'(conv_take) - COUNT_BITS'(pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       results <= '0;
+      stored <= '0;
       result_room <= 1'b0;
       results_empty <= 1'b1;
     end else begin
       results <= results_next;
-      result_room <= results_next < COUNT_BITS'(DEPTH);
+      stored <= stored_next;
+      result_room <= stored_next < COUNT_BITS'(DEPTH);
       results_empty <= results_next == '0;
     end
   end
@@ -162,25 +171,31 @@ module tmu_accumulator
   always_ff @(posedge clk) begin
     if (!rst_n)
       sum_valid <= 1'b0;
-    else
+    else if (!stall)
       sum_valid <= retire;
-    sum_quad_last <= part_quad_last;
-    sum <= part_sum;
-    sum_weight <= mip_weight;
-    sum_ratio <= oldest_ratio;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      sum_quad_last <= part_quad_last;
+      sum <= part_sum;
+      sum_weight <= mip_weight;
+      sum_ratio <= oldest_ratio;
+    end
   end
 
   // accumulators, edge 10; a quad's first part overwrites the last quad's total
-  logic        fresh;
-  logic        conv_valid;
-  logic [4:0]  conv_ratio;
+  logic         fresh;
+  logic         conv_valid;
+  logic         conv_slow;
+  logic [4:0]   conv_ratio;
   logic [511:0] acc;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fresh <= 1'b1;
       conv_valid <= 1'b0;
-    end else begin
+    end else if (acc_free) begin
       conv_valid <= sum_valid && sum_quad_last;
       if (sum_valid)
         fresh <= sum_quad_last;
@@ -188,23 +203,46 @@ module tmu_accumulator
   end
 
   always_ff @(posedge clk) begin
-    if (sum_valid) begin
+    if (sum_valid && acc_free) begin
       for (int k = 0; k < 16; k++)
         acc[32*k +: 32] <= (fresh ? 32'd0 : acc[32*k +: 32]) + 32'(sum_weight * sum[k]);
       conv_ratio <= sum_ratio;
+      conv_slow <= (sum_ratio & (sum_ratio - 5'd1)) != 5'd0;
     end
   end
 
-  // converter and result buffer
+  // converter handoff
+  // A stall can bring two slow totals closer than the converter's multipliers allow, counted in the
+  // cycles that it advances, so a slow total waits until the last one is 4 such cycles old.
+  logic         advance;
+  logic         buffer_ready;
   logic         out_valid;
   logic [255:0] out_rgba;
+  logic [2:0]   slow_recent;
+  logic         conv_send;
+  logic         acc_free;
 
+  assign conv_send = conv_valid && !(conv_slow && slow_recent != 3'd0);
+  assign conv_take = conv_send && advance;
+  assign acc_free = !conv_valid || conv_take;
+  assign stall = sum_valid && !acc_free;
+  assign advance = !out_valid || buffer_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      slow_recent <= 3'd0;
+    else if (advance)
+      slow_recent <= {slow_recent[1:0], conv_send && conv_slow};
+  end
+
+  // converter and result buffer
   tmu_fp16_convert #(
     .TAG_BITS (1)
   ) u_convert (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  (conv_valid),
+    .advance   (advance),
+    .in_valid  (conv_send),
     .in_acc    (acc),
     .in_ratio  (conv_ratio),
     .in_tag    (1'b0),
@@ -215,12 +253,11 @@ module tmu_accumulator
     /* verilator lint_on PINCONNECTEMPTY */
   );
 
-  tmu_result_buffer #(
-    .DEPTH (DEPTH)
-  ) u_results (
+  tmu_result_buffer u_results (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (out_valid),
+    .in_ready  (buffer_ready),
     .in_data   (out_rgba),
     .rsp_valid (rsp_valid),
     .rsp_ready (rsp_ready),

@@ -4,6 +4,8 @@ module tmu_fp16_convert #(
   input  logic                clk,
   input  logic                rst_n,
 
+  input  logic                advance,
+
   input  logic                in_valid,
   input  logic [511:0]        in_acc,
   input  logic [4:0]          in_ratio,
@@ -99,16 +101,18 @@ module tmu_fp16_convert #(
   always_ff @(posedge clk) begin
     if (!rst_n)
       r1_valid <= 1'b0;
-    else
+    else if (advance)
       r1_valid <= in_valid;
   end
 
   always_ff @(posedge clk) begin
-    r1_slow <= (in_ratio & (in_ratio - 5'd1)) != 5'd0;
-    r1_mantissa <= s1_mantissa;
-    r1_zeros <= s1_zeros;
-    r1_ratio <= in_ratio;
-    r1_tag <= in_tag;
+    if (advance) begin
+      r1_slow <= (in_ratio & (in_ratio - 5'd1)) != 5'd0;
+      r1_mantissa <= s1_mantissa;
+      r1_zeros <= s1_zeros;
+      r1_ratio <= in_ratio;
+      r1_tag <= in_tag;
+    end
   end
 
   // stage 2, power of two N: C = 0x10101, so a * C is a sum of three copies of a
@@ -127,8 +131,8 @@ module tmu_fp16_convert #(
   end
 
   // other N: four shared multipliers take one pixel a cycle, pixel 0 from r1 and pixels 1 to 3 from the hold
-  // A quad whose N is no power of two has 2N >= 6 groups, and the accumulators retire at most one part a
-  // cycle, so such inputs come at least 6 cycles apart. The multipliers need them at least 4 apart.
+  // The multipliers need slow inputs at least 4 advancing cycles apart, and the accumulators hold back one
+  // that would come sooner. A stall freezes the hold and the busy chain together with the stages.
   logic [3:1]  busy;
   logic [14:0] hold_mantissa [LANES:CHANNELS-1];
   logic [4:0]  hold_zeros [LANES:CHANNELS-1];
@@ -140,12 +144,12 @@ module tmu_fp16_convert #(
   always_ff @(posedge clk) begin
     if (!rst_n)
       busy <= 3'd0;
-    else
+    else if (advance)
       busy <= {busy[2:1], start};
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (advance && start) begin
       hold_mantissa <= r1_mantissa[LANES:CHANNELS-1];
       hold_zeros <= r1_zeros[LANES:CHANNELS-1];
       hold_ratio <= r1_ratio;
@@ -205,7 +209,7 @@ module tmu_fp16_convert #(
       r3_valid <= 1'b0;
       r4_valid <= 1'b0;
       r5_valid <= 1'b0;
-    end else begin
+    end else if (advance) begin
       r2_valid <= r1_valid;
       r3_valid <= r2_valid;
       r4_valid <= r3_valid;
@@ -214,24 +218,26 @@ module tmu_fp16_convert #(
   end
 
   always_ff @(posedge clk) begin
-    r2_record <= s2_fast;
-    r3_record <= r2_record;
-    r4_record <= r3_record;
-    r5_record <= r4_record;
-    for (int c = 0; c < LANES; c++) begin
-      if (start)
-        r2_record[c] <= s2_slow[c];
-      if (busy[1])
-        r3_record[LANES + c] <= s2_slow[c];
-      if (busy[2])
-        r4_record[2*LANES + c] <= s2_slow[c];
-      if (busy[3])
-        r5_record[3*LANES + c] <= s2_slow[c];
+    if (advance) begin
+      r2_record <= s2_fast;
+      r3_record <= r2_record;
+      r4_record <= r3_record;
+      r5_record <= r4_record;
+      for (int c = 0; c < LANES; c++) begin
+        if (start)
+          r2_record[c] <= s2_slow[c];
+        if (busy[1])
+          r3_record[LANES + c] <= s2_slow[c];
+        if (busy[2])
+          r4_record[2*LANES + c] <= s2_slow[c];
+        if (busy[3])
+          r5_record[3*LANES + c] <= s2_slow[c];
+      end
+      r2_tag <= r1_tag;
+      r3_tag <= r2_tag;
+      r4_tag <= r3_tag;
+      r5_tag <= r4_tag;
     end
-    r2_tag <= r1_tag;
-    r3_tag <= r2_tag;
-    r4_tag <= r3_tag;
-    r5_tag <= r4_tag;
   end
 
   // stage 6: round to nearest even
@@ -256,27 +262,29 @@ module tmu_fp16_convert #(
   always_ff @(posedge clk) begin
     if (!rst_n)
       out_valid <= 1'b0;
-    else
+    else if (advance)
       out_valid <= r5_valid;
   end
 
   always_ff @(posedge clk) begin
-    out_rgba <= s6_rgba;
-    out_tag <= r5_tag;
+    if (advance) begin
+      out_rgba <= s6_rgba;
+      out_tag <= r5_tag;
+    end
   end
 
   // the accumulators stay within 255 * 65536 * N, so no result exceeds 1.0 and the exponent fits 4 bits
   always_ff @(posedge clk) begin
-    if (rst_n && in_valid) begin
+    if (rst_n && advance && in_valid) begin
       assert (in_ratio >= 5'd1 && in_ratio <= 5'd16);
       for (int i = 0; i < CHANNELS; i++)
         assert (in_acc[32*i +: 32] <= 32'd16711680 * 32'(in_ratio));
     end
   end
 
-  // slow inputs at least 4 cycles apart
+  // slow inputs at least 4 advancing cycles apart
   always_ff @(posedge clk) begin
-    if (rst_n && in_valid && (in_ratio & (in_ratio - 5'd1)) != 5'd0)
+    if (rst_n && advance && in_valid && (in_ratio & (in_ratio - 5'd1)) != 5'd0)
       assert (!start && busy[2:1] == 2'd0);
   end
 

@@ -1,10 +1,9 @@
-module tmu_result_buffer #(
-  parameter int DEPTH = 7
-) (
+module tmu_result_buffer (
   input  logic         clk,
   input  logic         rst_n,
 
   input  logic         in_valid,
+  output logic         in_ready,
   input  logic [255:0] in_data,
 
   output logic         rsp_valid,
@@ -12,52 +11,33 @@ module tmu_result_buffer #(
   output logic [255:0] rsp_data
 );
 
-  localparam int STORE = DEPTH - 1;
-  localparam int PTR = $clog2(STORE);
+  // output register and one skid entry behind it
+  // The ready comes from the skid entry alone, so the shader's ready never reaches the converter's enables.
+  logic         skid_valid;
+  logic [255:0] skid_data;
+  logic         push;
+  logic         free;
 
-  // the output register is one entry, the store behind it holds the rest
-  logic [255:0]   store [STORE];
-  logic [PTR-1:0] head;
-  logic [PTR-1:0] tail;
-  logic [PTR:0]   count;
-  logic           advance;
-  logic           from_store;
-  logic           push;
-  logic           pull;
-
-  assign advance = !rsp_valid || rsp_ready;
-  assign from_store = count != '0;
-  assign pull = advance && from_store;
-  assign push = in_valid && !(advance && !from_store);
+  assign in_ready = !skid_valid;
+  assign push = in_valid && in_ready;
+  assign free = !rsp_valid || rsp_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
-      head <= '0;
-      tail <= '0;
-      count <= '0;
-    end else begin
-      if (advance)
-        rsp_valid <= from_store || in_valid;
-      if (push)
-        tail <= (tail == PTR'(STORE - 1)) ? '0 : tail + 1'b1;
-      if (pull)
-        head <= (head == PTR'(STORE - 1)) ? '0 : head + 1'b1;
-      count <= count + (PTR+1)'(push) - (PTR+1)'(pull);
-    end
+      skid_valid <= 1'b0;
+    end else if (free) begin
+      rsp_valid <= skid_valid || push;
+      skid_valid <= 1'b0;
+    end else if (push)
+      skid_valid <= 1'b1;
   end
 
   always_ff @(posedge clk) begin
-    if (push)
-      store[tail] <= in_data;
-    if (advance)
-      rsp_data <= from_store ? store[head] : in_data;
-  end
-
-  // the accumulators reserve an entry before a result is made
-  always_ff @(posedge clk) begin
-    if (rst_n)
-      assert (!(push && count == (PTR+1)'(STORE) && !pull));
+    if (free && (skid_valid || push))
+      rsp_data <= skid_valid ? skid_data : in_data;
+    if (push && !free)
+      skid_data <= in_data;
   end
 
 endmodule
