@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 
-.PHONY: help cases model model-test bench bench-bank bench-top ci place synth
+.PHONY: help cases model model-test bench bench-bank bench-top ci ci-bench place synth
 
 help:
 	@echo "make ci          the checks that CI runs"
@@ -33,3 +33,12 @@ bench: bench-top bench-bank
 synth: bank-synth top-synth
 
 place: bank-place top-place
+
+# CI: the model's self-checks, the testbench with its mutants at both levels,
+# the bank through placement with the placement and floorplan checks, the
+# equivalence of its placed netlist, and the early sign-off of both levels
+ci-bench:
+	signoff run signoff/tmu.toml --only lock,design,bench,mutants --out build/signoff/ci-tmu
+	signoff run signoff/tmu_bank.toml --only lock,design,bench,mutants --out build/signoff/ci-tmu_bank
+
+ci: model-test ci-bench bank-place equivalence top-synth early

@@ -1,0 +1,77 @@
+Runs
+====
+
+Each run that decided something has a row here and a record of its own. WNS
+and TNS are setup slack at SS in ns; hold is the worst hold slack at FF. A
+dash means the stage does not give the figure. Placement figures use ideal
+clocks and placement parasitics, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synth-1
+     - 5e1f96d
+     - both
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `synth-1 <synth-1.rst>`_
+   * - place-1
+     - 5e1f96d
+     - tmu_bank
+     - detailed placement
+     - +0.034
+     - 0
+     - \-
+     - \-
+     - \-
+     - 5,328 (die)
+     - `place-1 <place-1.rst>`_
+   * - place-1
+     - 5e1f96d
+     - tmu
+     - detailed placement
+     - +0.039
+     - 0
+     - \-
+     - \-
+     - \-
+     - 48,303 (die)
+     - `place-1 <place-1.rst>`_
+   * - crossings-1
+     - 5e1f96d
+     - tmu
+     - detailed placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `crossings-1 <crossings-1.rst>`_
+   * - bench-1
+     - d6a5119
+     - tmu
+     - RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `bench-1 <bench-1.rst>`_

@@ -1,0 +1,86 @@
+# TMU: texture filtering and address unit
+
+The TMU filters texels for one shader core of a discrete GPU. It takes one quad
+request a cycle (four FP32 coordinate pairs and a descriptor index), finds the
+quad's footprint, level of detail and anisotropy, expands it into bilinear,
+trilinear or anisotropic taps with 9-bit weights, fetches them from a
+four-bank texel cache with BC1, BC3, BC4, BC5 and RGBA8 decode, and returns four
+RGBA FP16 colors. Misses go out on a 40-bit request port and are filled over a
+128-bit credit port, and an AHB-Lite port carries the configuration.
+
+It is built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C) as a top level, `tmu`,
+and a bank partition, `tmu_bank`, hardened once and placed four times. **It is
+not signed off**: both levels are placed, the bank is being taken through
+routing, and the misses are listed in `signoff/pending`.
+
+![The placed top level: four banks around the spine](runs/tmu_placed.png)
+
+## Targets and measured results
+
+Each figure names the run (see `runs/README.rst`) and the commit it was made
+at. Placement figures use ideal clocks and are estimates.
+
+| target | specification | measured | run, commit |
+| --- | --- | --- | --- |
+| core clock at SS | 1.0 ns | placed WNS +40.3 ps (bank), +38.7 ps (top) | place-2 (bank) at 7bc06ab, place-1 (top) at 5e1f96d |
+| bilinear rate | 1 quad a cycle | 1024 cycles for 1024 quads | bench-2 at 35a5e3c |
+| trilinear rate | 1 quad in 2 cycles | 1023 cycles for 512 quads | bench-2 at 35a5e3c |
+| anisotropic rate | 2N cycles for N:1 | 1017 cycles for 128 quads at 4:1 | bench-2 at 35a5e3c |
+| texels weighted a bank a cycle | 2 to 4 | 4 | bench-2 at 35a5e3c |
+| hit latency | at most 10 cycles | 9 by the pipeline's registers; not measured by a run | plan, "Hit latency" |
+| bank starting utilization | 54% | 54% by the outline script | place-1 at 5e1f96d |
+| channels between partitions | at most 12 um | 11.88 um | place-1 at 5e1f96d |
+| SLVT share | at most 28% at every level | 5.3% (bank), 13.3% (top) | place-1 at 5e1f96d |
+| cells the kit update bans | none after the ECO, near 5% before | 0 at both levels | place-1 at 5e1f96d |
+| bank cells | about 22,000 | 14,804 | place-2 at 7bc06ab |
+| top cells | about 20,000 (60,000 allowed) | 81,952 in a trial synthesis | synth-1 |
+| core skew, insertion delay | 100 ps, 595 ps | not measured: no clock tree yet | |
+| idle power | at most 15% of full load | not measured | |
+| static IR drop | 3% a rail (bank 1%, top 2%) | not measured | |
+| setup, hold at every corner after routing | no negative slack | not measured | |
+| ECO: banned cells, kept instances | none, at least 85% | not started | |
+
+## Layout
+
+Four banks stand in a 2x2 arrangement around a central spine that holds the
+top logic and its memories. Shader pins are on the north edge, memory and
+test pins on the south edge, and AHB pins on the east edge. Banks route on M1
+to M6 and the top on M1 to M7, with M8 and M9 carrying the power mesh. The
+sizes and their derivation are in the plan's "Floorplan" section.
+
+![The placed bank partition](runs/tmu_bank_placed.png)
+
+## Documents
+
+- `doc/plan.rst`: the specification, with the arithmetic bit for bit, the
+  floorplan and the clocking.
+- `doc/interface.rst`: ports, registers, resets and the outcome where requests
+  meet.
+- `doc/protocol.rst`: the miss, replay and fill protocol and its models.
+- `doc/design_review.rst`: the review table and what covers each row.
+- `runs/`: the run table and a record of each run that decided something.
+
+## Building and testing
+
+The tools that the project needs are the synthesis, place-and-route,
+simulation and equivalence tools named in `tools/README.rst`, OpenROAD and its
+flow scripts in `$FLOW_HOME`, Verilator, Python 3.11, and the machine's
+`signoff` command, which is the project's sign-off. Only SIGNOFF PASS is
+signed off.
+
+The test command, which CI runs, is:
+
+    make ci
+
+It runs the reference model's self-checks, the testbench and its mutants
+through sign-off at both levels, the bank's synthesis and placement, the
+equivalence of the placed bank netlist with its RTL, the early sign-off
+checks of both levels and the floorplan check. Other targets:
+
+    make bench      testbench at both levels through sign-off
+    make synth      synthesis of both levels
+    make place      both levels through detailed placement, pictures and checks
+    make model      the protocol models (needs the Debian package rumur)
+    make cases      writes the testbench's input cases again
+
+`build/` holds every result and is never committed.
