@@ -75,3 +75,36 @@ clocks and placement parasitics, so they are estimates.
      - \-
      - \-
      - `bench-1 <bench-1.rst>`_
+   * - bench-2
+     - 1dd337e
+     - tmu
+     - RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `bench-2 <bench-2.rst>`_
+   * - synth-2
+     - 1dd337e
+     - tmu
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `synth-2 <synth-2.rst>`_
+   * - place-2
+     - 7bc06ab
+     - tmu_bank
+     - detailed placement
+     - +0.040
+     - 0
+     - \-
+     - \-
+     - \-
+     - 5,328 (die)
+     - `place-2 <place-2.rst>`_

@@ -23,10 +23,10 @@ at. Placement figures use ideal clocks and are estimates.
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
 | core clock at SS | 1.0 ns | placed WNS +40.3 ps (bank), +38.7 ps (top) | place-2 (bank) at 7bc06ab, place-1 (top) at 5e1f96d |
-| bilinear rate | 1 quad a cycle | 1024 cycles for 1024 quads | bench-2 at 35a5e3c |
-| trilinear rate | 1 quad in 2 cycles | 1023 cycles for 512 quads | bench-2 at 35a5e3c |
-| anisotropic rate | 2N cycles for N:1 | 1017 cycles for 128 quads at 4:1 | bench-2 at 35a5e3c |
-| texels weighted a bank a cycle | 2 to 4 | 4 | bench-2 at 35a5e3c |
+| bilinear rate | 1 quad a cycle | 1024 cycles for 1024 quads | bench-2 at 1dd337e |
+| trilinear rate | 1 quad in 2 cycles | 1023 cycles for 512 quads | bench-2 at 1dd337e |
+| anisotropic rate | 2N cycles for N:1 | 1017 cycles for 128 quads at 4:1 | bench-2 at 1dd337e |
+| texels weighted a bank a cycle | 2 to 4 | 4 | bench-2 at 1dd337e |
 | hit latency | at most 10 cycles | 9 by the pipeline's registers; not measured by a run | plan, "Hit latency" |
 | bank starting utilization | 54% | 54% by the outline script | place-1 at 5e1f96d |
 | channels between partitions | at most 12 um | 11.88 um | place-1 at 5e1f96d |
