@@ -400,8 +400,54 @@ Sizing parameter
 
 `TEXELS_PER_BANK` (T) is the number of taps that a bank weights in a cycle. It
 is 4 as planned, and 2 to 4 is accepted. The throughput figures scale with it.
-It is set after the first synthesis so that a bank comes nearest 22,000 cells
-and the top nearest 20,000, with the macros counted apart.
+It was to be set after the first synthesis so that a bank comes nearest 22,000
+cells and the top nearest 20,000, with the macros counted apart.
+
+The first synthesis of the bank gave 14,942 cells at T = 4, so no value in the
+range comes nearer 22,000 and T stays 4. The top does not depend on T. Its
+first synthesis gave 104,164 cells, five times the plan's estimate, because
+16 taps and 16 channels a cycle need 16 line-offset adders, 16 weight
+multipliers and a 16-channel converter. A converter that shares its multipliers
+for ratios that are not powers of two, a stallable converter in place of a
+deep result buffer and clock gates in place of enable multiplexers brought it
+down (see the run records). T = 3 can never meet the rate goals, because four
+taps a bank then take two beats.
+
+Floorplan
+---------
+
+The bank's height comes from its column of two data macros: 2 x 42 um plus a
+2 um halo is 86 um, or 160 row pairs of 0.54 um. A copy mirrored about the x
+axis keeps its M4 pins on the top's tracks only when the count of row pairs is
+2 more than a multiple of 4, so the bank has 162 row pairs and is 87.48 um
+tall. Its width gives the standard cells 54% of the core less the macros and
+their halos: 1,866.9 um2 of cells at 54% plus 1,760.4 um2 blocked, over
+87.48 um, is a core of 59.832 um. A strip of 1.08 um east of the core holds
+the pins, so the bank is 60.912 x 87.48 um.
+
+The data macros sit flush on the bank's outer (west) edge, turned MY so that
+their pins face the logic. The tag macro is on the east edge just north of the
+pin band, where the taps arrive. All pins are on M4 on the east edge, in its
+southern 65%, which is the middle of the die for the copies.
+
+The two bank rows and the channel between them are 2 x 87.48 + 11.88 =
+186.84 um tall. A square die of that height would leave a spine of about
+65 um, which the top's cells would fill past 100%. The spine is therefore
+widened until the top's starting utilization is 50%. With the netlist of
+synthesis run synth-2 that gives a die of 213.84 um square with a spine of
+92.02 um. The banks are centred on the channel, which leaves 13.5 um of top
+logic north and south of them. The
+copies are placed R0 (u_bank0, north west), MY (u_bank1, north east), MX
+(u_bank2, south west) and R180 (u_bank3, south east), on whole row pairs.
+
+In the spine the descriptor macro is at the north end and the two tap-queue
+macros 12 um below it. Shader pins are on the north edge, memory and test pins
+on the south edge, and AHB pins at the east end of the channel. Each bank's
+clock gate is fixed about 3 um from the bank's clock pin.
+
+The bank's ports are budgeted at 150 ps in and out: the top register's
+clock-to-output (about 50 ps), 60 um of wire with one buffer (about 40 ps) and
+30 ps of skew between the trees, with the 5% derate.
 
 Memories
 --------

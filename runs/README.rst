@@ -108,3 +108,14 @@ clocks and placement parasitics, so they are estimates.
      - \-
      - 5,328 (die)
      - `place-2 <place-2.rst>`_
+   * - place-3
+     - 1dd337e
+     - tmu
+     - detailed placement
+     - +0.039
+     - 0
+     - \-
+     - \-
+     - \-
+     - 45,728 (die)
+     - `place-3 <place-3.rst>`_

@@ -15,6 +15,15 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeram_32x46"
 model = ["tb/models/fakeram_32x46.v"]
 
+# the top's memories, for the top-level testbench that tests the bank in place
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
 # port budgets: the scan chain at the shift budget, every other port at 150 ps
 # of the cycle on each side (constraints/tmu_bank.sdc gives the derivation)
 [[timing.port]]

@@ -22,7 +22,7 @@ at. Placement figures use ideal clocks and are estimates.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock at SS | 1.0 ns | placed WNS +40.3 ps (bank), +38.7 ps (top) | place-2 (bank) at 7bc06ab, place-1 (top) at 5e1f96d |
+| core clock at SS | 1.0 ns | placed WNS +40.3 ps (bank), +38.6 ps (top) | place-2 (bank) at 7bc06ab, place-3 (top) at 1dd337e |
 | bilinear rate | 1 quad a cycle | 1024 cycles for 1024 quads | bench-2 at 1dd337e |
 | trilinear rate | 1 quad in 2 cycles | 1023 cycles for 512 quads | bench-2 at 1dd337e |
 | anisotropic rate | 2N cycles for N:1 | 1017 cycles for 128 quads at 4:1 | bench-2 at 1dd337e |
@@ -30,10 +30,10 @@ at. Placement figures use ideal clocks and are estimates.
 | hit latency | at most 10 cycles | 9 by the pipeline's registers; not measured by a run | plan, "Hit latency" |
 | bank starting utilization | 54% | 54% by the outline script | place-1 at 5e1f96d |
 | channels between partitions | at most 12 um | 11.88 um | place-1 at 5e1f96d |
-| SLVT share | at most 28% at every level | 5.3% (bank), 13.3% (top) | place-1 at 5e1f96d |
+| SLVT share | at most 28% at every level | 5.3% (bank, placed), 10.6% (top, synthesized) | place-1 at 5e1f96d, synth-2 at 1dd337e |
 | cells the kit update bans | none after the ECO, near 5% before | 0 at both levels | place-1 at 5e1f96d |
 | bank cells | about 22,000 | 14,804 | place-2 at 7bc06ab |
-| top cells | about 20,000 (60,000 allowed) | 81,952 in a trial synthesis | synth-1 |
+| top cells | about 20,000 (60,000 allowed) | 76,377 | synth-2 at 1dd337e |
 | core skew, insertion delay | 100 ps, 595 ps | not measured: no clock tree yet | |
 | idle power | at most 15% of full load | not measured | |
 | static IR drop | 3% a rail (bank 1%, top 2%) | not measured | |
