@@ -90,7 +90,7 @@ covers the row, and its state at the last run.
      - high
      - A rewound later group has lost its quad's position when the quad's first entry was freed and overwritten.
      - All entries of a quad are freed together when its last part retires. On a rewind the expander reads the header again.
-     - Bench run `misses` with the queue full; the replay model.
+     - Bench run `misses` with the case queue_full, whose 16:1 quads fill the queue while later groups miss; the replay model.
    * - R16
      - high
      - Clamped and wrapped taps of one pixel fall in one bank (a 1x1 level, a clamped edge, an odd wrapped width), which has one lane for the pixel.
@@ -105,7 +105,7 @@ covers the row, and its state at the last run.
      - high
      - Four descriptor slots limit five textures used in turn to 0.4 quads a cycle.
      - 32 quad slots, one a quad, taken at the tap queue and freed when the result leaves.
-     - Bench run `descriptors` at full rate.
+     - Bench run `workload` with the case workload_five: five textures in turn give `five_texture_cycles 1024` for 1024 quads.
    * - R19
      - high
      - A fabric reset alone clears the bases while the core is fetching, and wrong lines are cached as valid.

@@ -679,8 +679,8 @@ module tmu_tb;
       return;
     end
     case (name)
-      "workload":     list = '{"workload_bilinear", "workload_trilinear", "workload_aniso"};
-      "misses":       list = '{"misses", "r2_thrash", "r2_three_lines"};
+      "workload":     list = '{"workload_bilinear", "workload_trilinear", "workload_aniso", "workload_five"};
+      "misses":       list = '{"misses", "r2_thrash", "r2_three_lines", "queue_full"};
       "backpressure": list = '{"misses"};
       "descriptors":  list = '{"descriptors"};
       "nonaffine":    list = '{"nonaffine"};
@@ -691,11 +691,37 @@ module tmu_tb;
     endcase
   endfunction
 
+  // streams a workload case after its warm-up and prints its measured cycles
+  task automatic measure(input string name, input string figure, input int count, output bit done);
+    int n;
+    done = 0;
+    if (!read_case(name, 0)) return;
+    n = quad_coord.size();
+    if (n - warmup != count) fail($sformatf("case %s measures %0d quads, not %0d", name, n - warmup, count));
+    configure();
+    if (warmup > 0) stream(0, warmup);
+    measure_first = warmup;
+    measure_last = n - 1;
+    measure_start_cycle = 0;
+    measure_end_cycle = 0;
+    stream(warmup, n);
+    if (measure_end_cycle == 0) begin
+      fail($sformatf("case %s: no measured result", name));
+    end else begin
+      $display("FIGURE %s %0d", figure, measure_end_cycle - measure_start_cycle + 1);
+      done = 1;
+    end
+    measure_first = -1;
+    measure_last = -1;
+    check_counters();
+  endtask
+
   // throughput and the windows for power
   task automatic test_workload();
     string names [$];
-    string figures [3] = '{"bilinear_cycles", "trilinear_cycles", "aniso_cycles"};
-    int    counts [3] = '{1024, 512, 128};
+    string figures [4] = '{"bilinear_cycles", "trilinear_cycles", "aniso_cycles", "five_texture_cycles"};
+    int    counts [4] = '{1024, 512, 128, 1024};
+    bit    done;
     realtime load_start = 0;
     realtime load_end = 0;
     realtime idle_start;
@@ -703,29 +729,11 @@ module tmu_tb;
     cases_of("workload", names);
     $display("FIGURE texels_per_bank %0d", TEXELS_PER_BANK);
     for (int i = 0; i < 3 && i < names.size(); i++) begin
-      int n;
-      if (!read_case(names[i], 0)) continue;
-      n = quad_coord.size();
-      if (n - warmup != counts[i]) fail($sformatf("case %s measures %0d quads, not %0d", names[i], n - warmup, counts[i]));
-      configure();
-      if (warmup > 0) stream(0, warmup);
-      measure_first = warmup;
-      measure_last = n - 1;
-      measure_start_cycle = 0;
-      measure_end_cycle = 0;
-      stream(warmup, n);
-      if (measure_end_cycle == 0) begin
-        fail($sformatf("case %s: no measured result", names[i]));
-      end else begin
-        $display("FIGURE %s %0d", figures[i], measure_end_cycle - measure_start_cycle + 1);
-        if (i == 0) begin
-          load_start = measure_start_time;
-          load_end = measure_end_time;
-        end
+      measure(names[i], figures[i], counts[i], done);
+      if (i == 0 && done) begin
+        load_start = measure_start_time;
+        load_end = measure_end_time;
       end
-      measure_first = -1;
-      measure_last = -1;
-      check_counters();
     end
 
     // idle with clocks running
@@ -739,6 +747,9 @@ module tmu_tb;
     $display("FIGURE load_end_ns %0d", $rtoi(load_end));
     $display("FIGURE idle_start_ns %0d", $rtoi(idle_start) + 1);
     $display("FIGURE idle_end_ns %0d", $rtoi(idle_end));
+
+    // later cases run after the idle window, which keeps the power windows where they were
+    for (int i = 3; i < 4 && i < names.size(); i++) measure(names[i], figures[i], counts[i], done);
   endtask
 
   task automatic test_cases();

@@ -282,17 +282,19 @@ def conflict_free(t):
     return t.footprint.short_header and all(len(g.parts) == 1 for g in t.groups)
 
 
-def workload(case, index, candidate, count, warm_limit):
+# textures is a list of (index, candidate), and measured quads take them in turn
+def workload(case, textures, count, warm_limit):
     scratch = case.memory.scratch()
     measured, needed = [], set()
     tries = 0
     while len(measured) < count:
         tries += 1
         assert tries < 200 * count, "no conflict-free quads found"
+        index, candidate = textures[len(measured) % len(textures)]
         coord = candidate()
         t = case.evaluate(coord, index, scratch)
         if conflict_free(t) and fits_cache_with(needed, t):
-            measured.append(coord)
+            measured.append((coord, index))
             needed |= t.bank_lines()
 
     warm, covered = [], set()
@@ -300,14 +302,15 @@ def workload(case, index, candidate, count, warm_limit):
     while not needed <= covered:
         tries += 1
         assert tries < 100000, "warm-up does not cover the workload"
+        index, candidate = textures[tries % len(textures)]
         coord = candidate()
         lines = case.evaluate(coord, index, scratch).bank_lines()
         if lines & (needed - covered) and lines <= needed:
-            warm.append(coord)
+            warm.append((coord, index))
             covered |= lines
     assert len(warm) <= warm_limit, len(warm)
 
-    for coord in warm + measured:
+    for coord, index in warm + measured:
         case.add(coord, index)
     traces = case.traces[len(warm):]
     assert all(conflict_free(t) for t in traces)
@@ -349,7 +352,7 @@ def workload_bilinear():
         return affine(desc, texel_center(x0) + rng.randrange(256),
                       texel_center(y0) + rng.randrange(256), 256, 0, 0, 256)
 
-    info = workload(case, 5, candidate, 1024, 64)
+    info = workload(case, [(5, candidate)], 1024, 64)
     assert info["measure_cycles"] == 1024
     case.write(info)
 
@@ -366,7 +369,7 @@ def workload_trilinear():
         return affine(desc, rng.randrange(32 * 256), rng.randrange(16 * 256),
                       d, skew, -skew, d)
 
-    info = workload(case, 17, candidate, 512, 200)
+    info = workload(case, [(17, candidate)], 512, 200)
     assert info["measure_groups"] == 1024
     case.write(info)
 
@@ -387,7 +390,7 @@ def workload_aniso():
         x = 128 + 1024 * rng.randrange(16) + rng.randrange(768 - q)
         return affine(desc, x, rng.randrange(32 * 256), q, 0, 0, 4 * q)
 
-    info = workload(case, 2, candidate, 128, 200)
+    info = workload(case, [(2, candidate)], 128, 200)
     assert all(t.footprint.n == 4 for t in case.traces)
     assert info["measure_groups"] == 1024
     case.write(info)
@@ -851,8 +854,133 @@ def weight_sum():
     case.write({"ratios": ",".join(map(str, ratios))})
 
 
+QUEUE_ENTRIES = 128
+
+
+# groups of each quad that miss when every part looks up in order, with LRU ways
+def miss_groups(traces):
+    ways = defaultdict(list)
+    found = []
+    for t in traces:
+        groups = []
+        for number, group in enumerate(t.groups):
+            missed = False
+            for part in group.parts:
+                for bank, taps in enumerate(part):
+                    for line in sorted({tap.line for tap in taps}):
+                        recent = ways[bank, line % tm.SETS]
+                        if line in recent:
+                            recent.remove(line)
+                        else:
+                            missed = True
+                            if len(recent) == tm.WAYS:
+                                recent.pop(0)
+                        recent.append(line)
+            if missed:
+                groups.append(number)
+        found.append(groups)
+    return found
+
+
+# An estimate, with entries written one a cycle and each quad retired after its
+# hit cycles. Misses only delay the retires, so they can only add to the count.
+def full_retires(traces):
+    written = sum(t.footprint.entries for t in traces)
+    done, freed, count = 0, 0, 0
+    for t in traces:
+        done += t.cycles()
+        if min(done, written) - freed >= QUEUE_ENTRIES:
+            count += 1
+        freed += t.footprint.entries
+    return count
+
+
+def queue_full():
+    case = Case("queue_full", 0x4C_0000_0000, 0x0B_2000_0000, 113)
+    rng = case.rng
+    # A bias of 2.0 puts 16:1 quads at level 2, where the pixel offsets fit a
+    # short header. Each walk keeps to one tile row or column at levels 2 and 3.
+    walks = [
+        (0, case.texture(0, random_texture(16), base_line=0x0000000, format=tm.RGBA8,
+                         log_width=12, log_height=12, levels=13, filter=tm.ANISOTROPIC,
+                         max_aniso=16, lod_bias=32), [300000, 8192 * 40 + 5632], 0),
+        (1, case.texture(1, random_texture(17), base_line=0x0800005, format=tm.RGBA8,
+                         log_width=7, log_height=12, levels=8, filter=tm.ANISOTROPIC,
+                         max_aniso=16, lod_bias=32), [1024 * 9 + 512, 200000], 1),
+    ]
+
+    # each quad steps on along its major axis, so that only its late probes reach new lines
+    for index, desc, position, axis in walks:
+        for _ in range(32):
+            minor = rng.randrange(360, 400)
+            skew = [rng.randrange(-100, 101) for _ in range(2)]
+            x, y = position[0] + rng.randrange(-64, 65), position[1] + rng.randrange(-64, 65)
+            if axis == 0:
+                coord = affine(desc, x, y, 16 * minor, skew[0], skew[1], minor)
+            else:
+                coord = affine(desc, x, y, minor, skew[0], skew[1], 16 * minor)
+            case.add(coord, index)
+            position[axis] += rng.randrange(1800, 2300)
+
+    for t in case.traces:
+        fp = t.footprint
+        assert fp.n == 16 and len(t.groups) == 32 and fp.short_header and fp.entries == 16
+    entries = sum(t.footprint.entries for t in case.traces)
+    in_flight = QUEUE_ENTRIES // 16
+    assert entries >= 4 * QUEUE_ENTRIES
+    full = full_retires(case.traces)
+    assert full >= len(case.traces) // 2, full
+    # past the first quad of each walk, no quad misses before its second half
+    found = miss_groups(case.traces)
+    firsts = [groups[0] for n, groups in enumerate(found) if groups and n % 32]
+    late = sum(first >= 16 for first in firsts)
+    assert late == len(firsts), (late, len(firsts))
+    assert late >= len(case.traces) * 3 // 4, late
+    case.write({"queue_entries": QUEUE_ENTRIES, "quad_entries": 16, "quads_to_fill": in_flight,
+                "entries_total": entries, "full_retires": full, "late_first_miss": late,
+                "miss_groups": sum(len(groups) for groups in found)})
+
+
+def workload_five():
+    case = Case("workload_five", 0x2A_0000_0000, 0x0A_0000_4000, 114)
+    rng = case.rng
+    # sets 0-15 hold two textures, and 16-31 the other three
+    textures = [
+        (3, dict(format=tm.RGBA8, log_width=4, log_height=4, base_line=0x0020)),
+        (8, dict(format=tm.BC1, log_width=6, log_height=5, base_line=0x1230)),
+        (21, dict(format=tm.BC3, log_width=5, log_height=5, base_line=0x7700)),
+        (40, dict(format=tm.BC4, log_width=5, log_height=4, base_line=0x0C0F0)),
+        (63, dict(format=tm.BC5, log_width=4, log_height=4, base_line=0x24534)),
+    ]
+    turns = []
+    sets = defaultdict(int)
+    for index, fields in textures:
+        desc = case.texture(index, random_texture(120 + index), levels=1, **fields)
+        for line in range(desc.base_line, desc.base_line + tm.texture_lines(desc)):
+            sets[line % tm.SETS] += 1
+
+        # a 3x3 footprint inside one 4x4 block or tile
+        def candidate(desc=desc):
+            x0 = 4 * rng.randrange((1 << desc.log_width) // 4) + rng.randrange(2)
+            y0 = 4 * rng.randrange((1 << desc.log_height) // 4) + rng.randrange(2)
+            return affine(desc, texel_center(x0) + rng.randrange(256),
+                          texel_center(y0) + rng.randrange(256), 256, 0, 0, 256)
+        turns.append((index, candidate))
+    assert max(sets.values()) <= tm.WAYS
+
+    info = workload(case, turns, 1024, 64)
+    measured = case.rows[info["warmup"]:]
+    assert [index for _, index, _ in measured] == [textures[n % 5][0] for n in range(1024)]
+    assert all(t.parts() == 1 for t in case.traces[info["warmup"]:])
+    assert {index for _, index, _ in case.rows[:info["warmup"]]} == {i for i, _ in textures}
+    assert info["measure_cycles"] == 1024
+    info["textures"] = len(textures)
+    case.write(info)
+
+
 CASES = [workload_bilinear, workload_trilinear, workload_aniso, misses, r2_thrash,
-         r2_three_lines, descriptors, nonaffine, alias, edges, formats, weight_sum]
+         r2_three_lines, descriptors, nonaffine, alias, edges, formats, weight_sum,
+         queue_full, workload_five]
 
 
 def main(names):
