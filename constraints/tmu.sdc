@@ -74,10 +74,10 @@ set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 1000 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
-# scan chain (south edge), on the core clock
+# scan chain and its enable (south edge), on the core clock
 set scan_budget [expr {$mode eq "shift" ? 2000 : 500}]
-set_input_delay {*}$core -max $scan_budget [get_ports scan_in]
-set_input_delay {*}$core -min 0 [get_ports scan_in]
+set_input_delay {*}$core -max $scan_budget [get_ports {scan_in scan_en}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in scan_en}]
 set_output_delay {*}$core -max $scan_budget [get_ports scan_out]
 set_output_delay {*}$core -min 0 [get_ports scan_out]
 

@@ -50,9 +50,9 @@ set bank_outputs [get_ports {ret_* miss_valid miss_line*}]
 set_output_delay {*}$core -max 150 $bank_outputs
 set_output_delay {*}$core -min 0 $bank_outputs
 
-# scan chain, at the shift budget in shift mode
+# scan chain and its enable, at the shift budget in shift mode
 set scan_budget [expr {$mode eq "shift" ? 2000 : 150}]
-set_input_delay {*}$core -max $scan_budget [get_ports scan_in]
-set_input_delay {*}$core -min 0 [get_ports scan_in]
+set_input_delay {*}$core -max $scan_budget [get_ports {scan_in scan_en}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in scan_en}]
 set_output_delay {*}$core -max $scan_budget [get_ports scan_out]
 set_output_delay {*}$core -min 0 [get_ports scan_out]

@@ -202,18 +202,19 @@ def check_chain(design, lefs, report, level):
                     f"{len(missing)} scan flops left out")
         if level == "tmu":
             report.item(blocks <= seen, f"scan: the chain passes through all {len(blocks)} partitions")
-    if "test_mode" in design["pins"]:
+    hold = "test_mode" if "test_mode" in design["pins"] else "scan_en"
+    if hold in design["pins"]:
         port_net = design["pins"]["scan_out"]["net"]
         gates = [i for i, p in nets.get(port_net, []) if i != "PIN" and comps[i]["master"].startswith("AND2")]
         loads = set()
-        todo = [design["pins"]["test_mode"]["net"]]
+        todo = [design["pins"][hold]["net"]]
         while todo:
             for inst, pin in nets.get(todo.pop(), []):
                 if inst != "PIN" and re.match(r"^(BUF|HB)", comps[inst]["master"]) and pin == "A":
                     todo.append(pins_of.get((inst, "Y")))
                 loads.add((inst, pin))
         held = bool(gates) and (gates[0], "B") in loads
-        report.item(held, "scan: test_mode holds scan_out low in functional operation")
+        report.item(held, f"scan: {hold} holds scan_out low in functional operation")
     enable = design["pins"]["scan_en"]["net"]
     reached = set()
     inverted = set()

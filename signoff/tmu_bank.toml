@@ -15,6 +15,15 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeram_32x46"
 model = ["tb/models/fakeram_32x46.v"]
 
+# the top's memories, which the bench around the bank instantiates
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
 # the top's memories, for the top-level testbench that tests the bank in place
 [[macro]]
 name = "fakeram7_64x256"

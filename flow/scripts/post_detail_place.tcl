@@ -7,3 +7,6 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
+
+# stop on an open endpoint, an unmatched constraint, an illegal macro or a loose supply
+source $::env(FLOW_DIR)/scripts/placement_checks.tcl

@@ -181,21 +181,21 @@ proc scan_stitch {} {
         incr flops [llength [dict get $element insts]]
     }
 
-    # The last element reaches scan_out through a cell of its own. Where the
-    # level has test_mode, that cell is an AND, so that scan_out stays low in
-    # functional operation.
-    set test [$block findBTerm test_mode]
-    if {$test ne "NULL"} {
-        set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_GATE)] scan_out_gate]
-        [$cell findITerm B] connect [$test getNet]
-    } else {
-        set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)] scan_out_buffer]
-    }
+    # The last element reaches scan_out through an AND of its own, so that
+    # scan_out stays low in functional operation: with test_mode where the
+    # level has it, else with scan_en.
+    set hold [$block findBTerm test_mode]
+    if {$hold eq "NULL"} { set hold [$block findBTerm scan_en] }
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_GATE)] scan_out_gate]
+    [$cell findITerm B] connect [$hold getNet]
     [$cell findITerm A] connect $source
     [$cell findITerm Y] connect $port_net
     lassign [centre [lindex [dict get [lindex $chain end] insts] end]] x y
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
+
+    # the new cell joins the supply nets like every other
+    global_connect
 
     utl::info FLW 930 "scan stitch: one chain of $count elements, $flops flops or partitions, domains [join $domains {, }]"
 }

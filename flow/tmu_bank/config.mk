@@ -31,3 +31,7 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.62
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# clock tree, routing and finish
+include $(FLOW_DIR)/tmu_bank/cts.mk
+include $(FLOW_DIR)/tmu_bank/route.mk
