@@ -1,4 +1,4 @@
-# make -f tools/tools.mk bank-synth | bank-place | top-synth | top-place | pictures | early
+# make -f tools/tools.mk bank-synth | bank-place | bank-route | top-synth | top-place | pictures | early
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
@@ -27,7 +27,7 @@ define stamp
 	@rm -f $(1).new
 endef
 
-.PHONY: FORCE bank-synth bank-place top-synth top-place pictures early check
+.PHONY: FORCE bank-synth bank-place bank-cts bank-route top-synth top-place pictures early check
 FORCE:
 
 # synthesis
@@ -69,9 +69,13 @@ results = $(1)/orfs/results/asap7/$(2)/base
 
 FLOW_FILES = flow/asap7.mk flow/scripts/*.tcl
 
+# settings of the stages after placement, which placement doesn't read
+STAGE_SETTINGS = cts.mk route.mk
+level_files = $(filter-out $(addprefix flow/$(1)/,$(STAGE_SETTINGS)),$(patsubst $(ROOT)/%,%,$(wildcard $(ROOT)/flow/$(1)/*.$(2))))
+
 define place_level
 $(1)/flow.stamp: FORCE
-	$$(call stamp,$$@,flow/$(2)/*.mk flow/$(2)/*.tcl $(FLOW_FILES) constraints/$(2).sdc)
+	$$(call stamp,$$@,$(call level_files,$(2),mk) $(call level_files,$(2),tcl) $(FLOW_FILES) constraints/$(2).sdc)
 
 $(1)/netlist.stamp: $(1)/synth.v FORCE
 	$$(call stamp,$$@,$(1)/synth.v)
@@ -96,6 +100,111 @@ $(eval $(call place_level,$(TOP),tmu,$(BANK)/placed.stamp,0))
 $(BANK)/tmu_bank_slow.lib $(BANK)/tmu_bank.lef: $(BANK)/placed.stamp
 
 bank-place: $(BANK)/placed.stamp pictures-bank check-bank
+
+# clock tree, routing, fill, GDS and views of the bank, one stock flow stage
+# at a time. Each stage keeps its database, constraints, DEF and a report of
+# each corner in build/tmu_bank/route/, and starts again only when the content
+# of the stage before it or of its own settings changes. A stage first puts
+# its input back into the flow's results, so that a placement that gives the
+# same database again leaves the later stages standing.
+ROUTED := $(BANK)/route
+BANK_RESULTS := $(call results,$(BANK),tmu_bank)
+
+# The tree builder spends skew on data paths unless -max_skew bounds it, and
+# the port budgets want every register near the mean arrival. CTS_ARGS
+# replaces the stock arguments, so the buffer list is repeated here.
+BANK_CTS_MAX_SKEW ?= 20
+BANK_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$$(CTS_BUF_LIST)} -max_skew $(BANK_CTS_MAX_SKEW)
+# Setup and hold are repaired again on extracted wires after detailed routing.
+bank_orfs = $(call orfs,$(BANK),tmu_bank) CTS_ARGS='$(BANK_CTS_ARGS)' POST_DETAIL_ROUTE_TCL=$(ROOT)/tools/repair_routed.tcl
+
+# stage report: timing at each corner in a session of its own, and the DEF
+stage_report = for corner in slow fast; do \
+	$(bank_orfs) RUN_TCL=$(ROOT)/flow/route/report.tcl STAGE=$(1) STAGE_ODB=$(ROUTED)/$(1).odb STAGE_PARASITICS=$(2) \
+		REPORT_CORNER=$$corner REPORT_OUT=$(ROUTED)/$(1)_$$corner $$([ $$corner = slow ] && echo STAGE_DEF=$(ROUTED)/$(1).def) \
+		run-tcl > $(ROUTED)/$(1)_$$corner.log 2>&1 || { tail -20 $(ROUTED)/$(1)_$$corner.log; exit 1; }; \
+	head -6 $(ROUTED)/$(1)_$$corner.txt; done
+
+$(ROUTED)/cts.args: FORCE
+	@mkdir -p $(ROUTED)
+	@echo '$(BANK_CTS_ARGS)' | cmp -s - $@ || echo '$(BANK_CTS_ARGS)' > $@
+
+$(ROUTED)/cts.inputs: $(BANK)/placed.stamp $(ROUTED)/cts.args FORCE
+	$(call stamp,$@,$(BANK_RESULTS)/3_place.odb $(BANK_RESULTS)/3_place.sdc $(ROUTED)/cts.args \
+		flow/tmu_bank/cts.mk flow/route/pre_cts.tcl flow/route/post_cts.tcl constraints/tmu_bank.sdc)
+
+$(ROUTED)/cts.done: $(ROUTED)/cts.inputs
+	$(bank_orfs) do-cts > $(ROUTED)/cts.log 2>&1 || (tail -40 $(ROUTED)/cts.log; false)
+	cp $(BANK_RESULTS)/4_cts.odb $(ROUTED)/cts.odb
+	cp $(BANK_RESULTS)/4_cts.sdc $(ROUTED)/cts.sdc
+	$(call stage_report,cts,placement)
+	touch $@
+
+$(ROUTED)/grt.inputs: $(ROUTED)/cts.done FORCE
+	$(call stamp,$@,$(ROUTED)/cts.odb $(ROUTED)/cts.sdc flow/tmu_bank/route.mk)
+
+$(ROUTED)/grt.done: $(ROUTED)/grt.inputs
+	cp $(ROUTED)/cts.odb $(BANK_RESULTS)/4_cts.odb
+	cp $(ROUTED)/cts.sdc $(BANK_RESULTS)/4_cts.sdc
+	$(bank_orfs) do-5_1_grt > $(ROUTED)/grt.log 2>&1 || (tail -40 $(ROUTED)/grt.log; false)
+	cp $(BANK_RESULTS)/5_1_grt.odb $(ROUTED)/grt.odb
+	cp $(BANK_RESULTS)/5_1_grt.sdc $(ROUTED)/grt.sdc
+	$(call stage_report,grt,global_routing)
+	touch $@
+
+$(ROUTED)/drt.inputs: $(ROUTED)/grt.done FORCE
+	$(call stamp,$@,$(ROUTED)/grt.odb $(ROUTED)/grt.sdc flow/tmu_bank/route.mk tools/repair_routed.tcl)
+
+$(ROUTED)/drt.done: $(ROUTED)/drt.inputs
+	cp $(ROUTED)/grt.odb $(BANK_RESULTS)/5_1_grt.odb
+	cp $(ROUTED)/grt.sdc $(BANK_RESULTS)/5_1_grt.sdc
+	$(bank_orfs) do-5_2_route > $(ROUTED)/drt.log 2>&1 || (tail -40 $(ROUTED)/drt.log; false)
+	cp $(BANK_RESULTS)/5_2_route.odb $(ROUTED)/drt.odb
+	cp $(BANK)/orfs/reports/asap7/tmu_bank/base/5_route_drc.rpt $(ROUTED)/drt_violations.rpt
+	cp $(BANK)/orfs/reports/asap7/tmu_bank/base/drt_antennas.log $(ROUTED)/drt_antennas.log
+	$(call stage_report,drt,extracted)
+	touch $@
+
+# filler cells, the final database, DEF and netlist
+$(ROUTED)/final.inputs: $(ROUTED)/drt.done FORCE
+	$(call stamp,$@,$(ROUTED)/drt.odb $(ROUTED)/grt.sdc flow/tmu_bank/route.mk)
+
+$(ROUTED)/final.done: $(ROUTED)/final.inputs
+	cp $(ROUTED)/drt.odb $(BANK_RESULTS)/5_2_route.odb
+	cp $(ROUTED)/grt.sdc $(BANK_RESULTS)/5_1_grt.sdc
+	$(bank_orfs) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report \
+		> $(ROUTED)/final.log 2>&1 || (tail -40 $(ROUTED)/final.log; false)
+	cp $(BANK_RESULTS)/6_final.odb $(ROUTED)/final.odb
+	cp $(BANK_RESULTS)/6_final.sdc $(ROUTED)/final.sdc
+	cp $(BANK_RESULTS)/6_final.def $(BANK)/final.def
+	cp $(BANK_RESULTS)/6_final.v $(BANK)/final.v
+	$(call stage_report,final,extracted)
+	touch $@
+
+$(ROUTED)/gds.inputs: $(ROUTED)/final.done FORCE
+	$(call stamp,$@,$(BANK)/final.def flow/tmu_bank/route.mk)
+
+$(ROUTED)/gds.done: $(ROUTED)/gds.inputs
+	cp $(BANK)/final.def $(BANK_RESULTS)/6_final.def
+	$(bank_orfs) do-gds > $(ROUTED)/gds.log 2>&1 || (tail -40 $(ROUTED)/gds.log; false)
+	cp $(BANK_RESULTS)/6_final.gds $(BANK)/final.gds
+	touch $@
+
+# abstract and timing views of the routed bank, each corner in a session of its own
+$(ROUTED)/views.inputs: $(ROUTED)/final.done FORCE
+	$(call stamp,$@,$(ROUTED)/final.odb flow/route/views.tcl constraints/tmu_bank.sdc)
+
+$(ROUTED)/views.done: $(ROUTED)/views.inputs
+	mkdir -p $(ROUTED)/views
+	for corner in slow typical fast; do \
+		$(bank_orfs) RUN_TCL=$(ROOT)/flow/route/views.tcl VIEW_ODB=$(ROUTED)/final.odb VIEW_DIR=$(ROUTED)/views \
+			VIEW_CORNER=$$corner run-tcl > $(ROUTED)/views_$$corner.log 2>&1 || { tail -20 $(ROUTED)/views_$$corner.log; exit 1; }; \
+	done
+	touch $@
+
+bank-cts: $(ROUTED)/cts.done
+bank-route: $(ROUTED)/gds.done $(ROUTED)/views.done
+
 top-place: $(TOP)/placed.stamp pictures-top check-top
 
 # pictures of the placed levels, drawn by openroad from the DEF
