@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 
-.PHONY: help cases model model-test bench bench-bank bench-top ci ci-bench place synth
+.PHONY: help cases model model-test bench bench-bank bench-top ci ci-bench place synth sims
 
 help:
 	@echo "make ci          the checks that CI runs"
@@ -33,6 +33,8 @@ bench: bench-top bench-bank
 synth: bank-synth top-synth
 
 place: bank-place top-place
+
+sims: place reset-x scan-shift
 
 # CI: the model's self-checks, the testbench with its mutants at both levels,
 # the bank through placement with the placement and floorplan checks, the

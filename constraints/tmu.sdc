@@ -76,8 +76,16 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # scan chain and its enable (south edge), on the core clock
 set scan_budget [expr {$mode eq "shift" ? 2000 : 500}]
-set_input_delay {*}$core -max $scan_budget [get_ports {scan_in scan_en}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in scan_en}]
+set_input_delay {*}$core -max $scan_budget [get_ports scan_in]
+set_input_delay {*}$core -min 0 [get_ports scan_in]
+
+# The scan enable is held low in functional mode and has the shift budget in
+# shift mode. In the flow's own mode it is timed from the clock edge alone,
+# so that its tree into the four banks is built and hold-repaired without a
+# functional budget that the signal never has to meet.
+set enable_budget [expr {$mode eq "shift" ? 2000 : 0}]
+set_input_delay {*}$core -max $enable_budget [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_output_delay {*}$core -max $scan_budget [get_ports scan_out]
 set_output_delay {*}$core -min 0 [get_ports scan_out]
 

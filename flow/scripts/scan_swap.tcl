@@ -25,5 +25,45 @@ proc scan_swap {} {
     }
     utl::info FLW 920 "scan swap: $swapped flops now scan flops"
     foreach name $left { utl::warn FLW 921 "scan swap: no scan twin for $name" }
+
+    # Synthesis ties the test enable of the clock gates that it infers low,
+    # so the registers behind them would get no clock in shift. Those test
+    # enables go to scan_en too; tie cells left with no load are removed.
+    set opened 0
+    set ties {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set pin [$inst findITerm SE]
+        set net [$pin getNet]
+        if {$net eq $enable} continue
+        if {$net ne "NULL"} {
+            $pin disconnect
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal]} { lappend ties [$driver getInst] }
+            }
+        }
+        $pin connect $enable
+        incr opened
+    }
+    foreach tie [lsort -unique $ties] {
+        set loads 0
+        foreach iterm [$tie getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL"} {
+                incr loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+            }
+        }
+        if {$loads == 0 && [string match TIE* [[$tie getMaster] getName]]} {
+            foreach iterm [$tie getITerms] {
+                set net [$iterm getNet]
+                if {[$iterm isOutputSignal] && $net ne "NULL"} {
+                    $iterm disconnect
+                    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+                }
+            }
+            odb::dbInst_destroy $tie
+        }
+    }
+    utl::info FLW 922 "scan swap: $opened inferred clock gates now take scan_en as test enable"
 }
 scan_swap
