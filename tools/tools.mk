@@ -247,3 +247,6 @@ include $(ROOT)/tools/eqcheck.mk
 .PHONY: equivalence equivalence-fault
 equivalence: eqcheck-bank
 equivalence-fault: eqcheck-bank-fault
+
+# the project's own simulations: reset from X, and a scan shift through every chain
+include $(ROOT)/tools/sims.mk
