@@ -119,3 +119,36 @@ clocks and placement parasitics, so they are estimates.
      - \-
      - 45,728 (die)
      - `place-3 <place-3.rst>`_
+   * - route-1
+     - 1dd337e
+     - tmu_bank
+     - GDS, sign-off
+     - +0.028
+     - 0
+     - +0.015
+     - 0
+     - 0
+     - 5,328 (die)
+     - `route-1 <tmu_bank_route.rst>`_
+   * - place-4
+     - fe5f5e4
+     - tmu
+     - detailed placement
+     - +0.021
+     - 0
+     - \-
+     - \-
+     - \-
+     - 45,728 (die)
+     - `place-4 <place-4.rst>`_
+   * - route-2
+     - fe5f5e4
+     - tmu_bank
+     - GDS, sign-off
+     - +0.030
+     - 0
+     - +0.014
+     - 0
+     - 0
+     - 5,328 (die)
+     - `route-2 <route-2.rst>`_
