@@ -185,6 +185,7 @@ module tmu_tb;
   logic [31:0]  quad_desc [$];
   logic [255:0] quad_expect [$];
   int           warmup = 0;
+  int           line_expect = -1;
   logic [7:0]   reg_offset [$];
   logic [31:0]  reg_value [$];
 
@@ -282,6 +283,18 @@ module tmu_tb;
       $fclose(fd);
     end
 
+    // line requests of a case whose lines all fit the cache, when run in order after a LOAD
+    line_expect = -1;
+    fd = $fopen({dir, "/lines.txt"}, "r");
+    if (fd != 0) begin
+      while ($fgets(line, fd) > 0) begin
+        if (blank(line)) continue;
+        if ($sscanf(line, "%s %d", key, value) == 2 && key == "line_requests") line_expect = value;
+        else fail($sformatf("%s/lines.txt: bad line '%s'", dir, line));
+      end
+      $fclose(fd);
+    end
+
     case_name = name;
     $display("case %s: %0d quads, %0d warm-up, %0d memory beats, %0d register writes",
              name, quad_coord.size(), warmup, lines, reg_offset.size());
@@ -298,6 +311,7 @@ module tmu_tb;
   int     rsp_pct = 100;
   int     rsp_burst = 1;
   int     rsp_low = 0;
+  bit     rsp_lazy = 0;
   int     pending [$];
   int     results = 0;
   int     results_total = 0;
@@ -324,10 +338,19 @@ module tmu_tb;
   int refetch_desc = 0;
   int refetch_line = 0;
 
+  // a command written while quads stream: quads from switch_index on expect quad_expect_next,
+  // and none may be accepted while an older one is still due
+  int           switch_index = 32'h7FFF_FFFF;
+  logic [255:0] quad_expect_next [$];
+  bit           command_open = 0;
+
   always @(posedge clk) begin
     bit take;
     int index;
+    bit quiet;
+    logic [255:0] expected;
     cycle++;
+    quiet = pending.size() == 0;
 
     core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
     if (rst_n ? rst_low_before : core_reset_edges > RESET_GRACE) begin
@@ -336,6 +359,10 @@ module tmu_tb;
                        shd_req_ready, shd_rsp_valid, mem_req_valid, mem_fill_credit));
     end
     if (armed && scan_out !== 1'b0) fail("scan_out not low in functional mode");
+
+    // memory is read only on behalf of an accepted quad whose result is still due
+    if (armed && rst_n && !rst_low_before && quiet && mem_req_valid)
+      fail($sformatf("memory request %h (tag %0d) with no quad outstanding", mem_req_addr, mem_req_tag));
     rst_low_before = !rst_n;
 
     if (!rst_n) begin
@@ -358,10 +385,11 @@ module tmu_tb;
           index = pending.pop_front();
           results++;
           results_total++;
-          if (shd_rsp_data !== quad_expect[index]) begin
+          expected = index >= switch_index ? quad_expect_next[index] : quad_expect[index];
+          if (shd_rsp_data !== expected) begin
             mismatches++;
             if (mismatches <= 10)
-              fail($sformatf("case %s quad %0d: expected %h got %h", case_name, index, quad_expect[index], shd_rsp_data));
+              fail($sformatf("case %s quad %0d: expected %h got %h", case_name, index, expected, shd_rsp_data));
             else
               errors++;
           end
@@ -379,12 +407,20 @@ module tmu_tb;
               fail($sformatf("case %s quad %0d returned after a command without a new descriptor and line fetch",
                              case_name, index));
           end
+          // the last quad from before the command has returned, so the command may now finish
+          if (command_open && (pending.size() == 0 || pending[0] >= switch_index)) begin
+            command_open = 0;
+            note_command();
+          end
         end
       end
       rsp_stalled = shd_rsp_valid && !shd_rsp_ready;
       rsp_stalled_data = shd_rsp_data;
 
-      if (rsp_low > 0) begin
+      if (rsp_lazy) begin
+        // ready only for a result already shown, as a shader may do
+        shd_rsp_ready <= shd_rsp_valid && !shd_rsp_ready && 1'($urandom_range(1));
+      end else if (rsp_low > 0) begin
         rsp_low--;
         shd_rsp_ready <= 0;
       end else if ($urandom_range(99) >= rsp_pct) begin
@@ -401,6 +437,9 @@ module tmu_tb;
       if (take) begin
         progress++;
         if (requests_closed) fail($sformatf("case %s quad %0d accepted before LOAD finished", case_name, next_quad));
+        if (command_open)
+          fail($sformatf("case %s quad %0d accepted while quad %0d from before the command is due",
+                         case_name, next_quad, pending[0]));
         pending.push_back(next_quad);
         next_quad++;
         accepted_total++;
@@ -599,6 +638,35 @@ module tmu_tb;
     command(CMD_LOAD);
   endtask
 
+  // writes a command while quads stream, with results due that it must wait for
+  task automatic command_in_traffic(input logic [31:0] bits, input int at);
+    int saved = rsp_pct;
+    next_quad = 0;
+    send_end = quad_coord.size();
+    send_on = 1;
+    while (next_quad < at) @(posedge clk);
+    rsp_pct = 0;
+    while (pending.size() < 3) @(posedge clk);
+    if (bits[0]) begin
+      u_mem.tex_base[0] = u_mem.tex_base[1];
+      u_mem.desc_base[0] = u_mem.desc_base[1];
+      u_mem.tex_base[1] = tex_base_of();
+      u_mem.desc_base[1] = desc_base_of();
+    end
+    reg_put(REG_COMMAND, bits);
+    switch_index = next_quad;
+    command_open = 1;
+    $display("case %s: command %0d written with quad %0d next and %0d results due", case_name, bits, next_quad,
+             pending.size());
+    if (pending.size() == 0 || pending[0] >= switch_index) fail("no result due when the command was taken");
+    repeat (20) @(posedge clk);
+    rsp_pct = saved;
+    wait_idle(1);
+    drain();
+    if (command_open) fail("command finished before the results due to it");
+    switch_index = 32'h7FFF_FFFF;
+  endtask
+
   // sends quads first to last - 1 and waits for their results
   task automatic stream(input int first, input int last);
     next_quad = first;
@@ -620,6 +688,12 @@ module tmu_tb;
                      u_mem.outstanding(), u_mem.credits));
   endtask
 
+  task automatic check_lines(input int first);
+    if (line_expect >= 0 && u_mem.line_requests - first != line_expect)
+      fail($sformatf("case %s sent %0d line requests, expected %0d", case_name, u_mem.line_requests - first,
+                     line_expect));
+  endtask
+
   task automatic check_counters();
     reg_expect(REG_QUADS, results);
     reg_expect(REG_LINE_MISSES, u_mem.line_requests);
@@ -627,10 +701,13 @@ module tmu_tb;
   endtask
 
   task automatic run_case(input string name);
+    int first;
     if (!read_case(name, 0)) return;
     configure();
+    first = u_mem.line_requests;
     if (warmup > 0) stream(0, warmup);
     stream(warmup, quad_coord.size());
+    check_lines(first);
     check_counters();
   endtask
 
@@ -694,11 +771,13 @@ module tmu_tb;
   // streams a workload case after its warm-up and prints its measured cycles
   task automatic measure(input string name, input string figure, input int count, output bit done);
     int n;
+    int first;
     done = 0;
     if (!read_case(name, 0)) return;
     n = quad_coord.size();
     if (n - warmup != count) fail($sformatf("case %s measures %0d quads, not %0d", name, n - warmup, count));
     configure();
+    first = u_mem.line_requests;
     if (warmup > 0) stream(0, warmup);
     measure_first = warmup;
     measure_last = n - 1;
@@ -713,6 +792,7 @@ module tmu_tb;
     end
     measure_first = -1;
     measure_last = -1;
+    check_lines(first);
     check_counters();
   endtask
 
@@ -756,6 +836,13 @@ module tmu_tb;
     string names [$];
     cases_of(test, names);
     foreach (names[i]) run_case(names[i]);
+
+    // a shader that raises ready only for a result it already sees
+    if (test == "backpressure") begin
+      rsp_lazy = 1;
+      run_case(names[0]);
+      rsp_lazy = 0;
+    end
   endtask
 
   // regs.txt and quads.txt give the first window, regs2.txt and quads2.txt the second
@@ -794,11 +881,13 @@ module tmu_tb;
     write_case_registers();
     case_name = {names[0], " after base writes"};
     stream(0, quad_coord.size());
+    check_counters();
 
     // invalidate refetches but keeps the core bases
     case_name = {names[0], " after INVALIDATE"};
     command(CMD_INVALIDATE);
     stream(0, quad_coord.size());
+    check_counters();
 
     // load switches to the second window
     quad_coord = second_coord;
@@ -807,6 +896,7 @@ module tmu_tb;
     case_name = {names[0], " second window"};
     command(CMD_LOAD);
     stream(0, quad_coord.size());
+    check_counters();
 
     // and back, from base writes and LOAD
     reg_offset = first_offset;
@@ -818,6 +908,23 @@ module tmu_tb;
     case_name = {names[0], " first window again"};
     command(CMD_LOAD);
     stream(0, quad_coord.size());
+    check_counters();
+
+    // LOAD in traffic: quads accepted before it read the first window, the rest the second
+    reg_offset = second_offset;
+    reg_value = second_value;
+    write_case_registers();
+    quad_expect_next = second_expect;
+    case_name = {names[0], " LOAD in traffic"};
+    command_in_traffic(CMD_LOAD, quad_coord.size() / 3);
+    check_counters();
+
+    // INVALIDATE in traffic on the second window
+    quad_coord = second_coord;
+    quad_desc = second_desc;
+    quad_expect = second_expect;
+    case_name = {names[0], " INVALIDATE in traffic"};
+    command_in_traffic(CMD_INVALIDATE, quad_coord.size() / 2);
     check_counters();
   endtask
 
@@ -1279,6 +1386,17 @@ module tmu_tb;
         u_mem.latency_min = 20;
         u_mem.latency_max = 90;
       end
+      "descriptors": begin
+        // fill beats come at once, so fills overlap the lookups still in flight behind a miss
+        hclk_period = 2.51;
+        hclk_phase = 1.3;
+        gap_pct = 5;
+        gap_max = 4;
+        rsp_pct = 90;
+        rsp_burst = 3;
+        u_mem.latency_min = 0;
+        u_mem.latency_max = 2;
+      end
       default: begin
         hclk_period = 2.5 + 0.01 * real'(seed % 3 - 1);
         hclk_phase = 0.05 * real'(seed % 40);
@@ -1293,6 +1411,10 @@ module tmu_tb;
       end
     endcase
     if ($value$plusargs("seed=%d", number)) seed = number;
+    if ($value$plusargs("latency_min=%d", number)) u_mem.latency_min = number;
+    if ($value$plusargs("latency_max=%d", number)) u_mem.latency_max = number;
+    if ($value$plusargs("ready_pct=%d", number)) u_mem.ready_pct = number;
+    if ($value$plusargs("beat_pct=%d", number)) u_mem.beat_pct = number;
     void'($urandom(seed));
     u_mem.reset_grace = RESET_GRACE;
     u_ahb.reset_grace = RESET_GRACE;

@@ -250,6 +250,8 @@ class Case:
         summary = totals(self.traces)
         summary.update(info or {})
         files["info.txt"] = [f"{k} {v}" for k, v in summary.items()]
+        if fits_cache(self.traces):
+            files["lines.txt"] = [f"line_requests {line_requests(self.traces)}"]
         files.update(extra or {})
         for name, lines in files.items():
             with open(os.path.join(folder, name), "w") as out:
@@ -268,6 +270,25 @@ def totals(traces):
         "cycles_total": sum(t.cycles() for t in traces),
         "long_headers": sum(not t.footprint.short_header for t in traces),
     }
+
+
+# Requests from a flushed cache when nothing is evicted. Only a head part
+# requests, so each bank asks for a line at its first part that needs it, and
+# banks that first need one line in the same part share a request.
+def line_requests(traces):
+    present = set()
+    count = 0
+    for t in traces:
+        for group in t.groups:
+            for part in group.parts:
+                missing = set()
+                for bank, taps in enumerate(part):
+                    for line in {tap.line for tap in taps}:
+                        if (bank, line) not in present:
+                            present.add((bank, line))
+                            missing.add(line)
+                count += len(missing)
+    return count
 
 
 def fits_cache(traces):
