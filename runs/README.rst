@@ -152,3 +152,14 @@ clocks and placement parasitics, so they are estimates.
      - 0
      - 5,328 (die)
      - `route-2 <route-2.rst>`_
+   * - route-3
+     - c137850
+     - tmu_bank
+     - GDS, SIGNOFF PASS
+     - +0.027
+     - 0
+     - +0.012
+     - 0
+     - 0
+     - 5,328 (die)
+     - `route-3 <route-3.rst>`_

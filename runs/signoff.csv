@@ -1,0 +1,22 @@
+name,figure,value
+tmu_bank,bench_aniso_cycles,1017
+tmu_bank,bench_bilinear_cycles,1024
+tmu_bank,bench_five_texture_cycles,1024
+tmu_bank,bench_idle_end_ns,15804
+tmu_bank,bench_idle_start_ns,14805
+tmu_bank,bench_load_end_ns,5367
+tmu_bank,bench_load_start_ns,4345
+tmu_bank,bench_texels_per_bank,4
+tmu_bank,bench_trilinear_cycles,1023
+tmu_bank,cell_area_um2,2131.39
+tmu_bank,core_area_um2,3594.9
+tmu_bank,die_area_um2,5328.58
+tmu_bank,excepted_endpoints,0
+tmu_bank,exceptions,2
+tmu_bank,hold_slack_ns,0.012144
+tmu_bank,period_ns,1
+tmu_bank,power_mw,20.5476
+tmu_bank,setup_slack_ns,0.027244
+tmu_bank,synth_cells,14804
+tmu_bank,timed_endpoints,7891
+tmu_bank,wire_length_um,71937.8
