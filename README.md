@@ -9,9 +9,9 @@ RGBA FP16 colors. Misses go out on a 40-bit request port and are filled over a
 128-bit credit port, and an AHB-Lite port carries the configuration.
 
 It is built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C) as a top level, `tmu`,
-and a bank partition, `tmu_bank`, hardened once and placed four times. **It is
-not signed off**: both levels are placed, the bank is being taken through
-routing, and the misses are listed in `signoff/pending`.
+and a bank partition, `tmu_bank`, hardened once and placed four times. The bank
+is routed and signed off (SIGNOFF PASS). **The top is not signed off**: it is
+placed but not yet routed, and its misses are listed in `signoff/pending`.
 
 ![The placed top level: four banks around the spine](runs/tmu_placed.png)
 
@@ -22,22 +22,27 @@ at. Placement figures use ideal clocks and are estimates.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock at SS | 1.0 ns | placed WNS +40.3 ps (bank), +38.6 ps (top) | place-2 (bank) at 7bc06ab, place-3 (top) at 1dd337e |
-| bilinear rate | 1 quad a cycle | 1024 cycles for 1024 quads | bench-2 at 1dd337e |
-| trilinear rate | 1 quad in 2 cycles | 1023 cycles for 512 quads | bench-2 at 1dd337e |
-| anisotropic rate | 2N cycles for N:1 | 1017 cycles for 128 quads at 4:1 | bench-2 at 1dd337e |
-| texels weighted a bank a cycle | 2 to 4 | 4 | bench-2 at 1dd337e |
+| sign-off, bank | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | route-3 at c137850 |
+| sign-off, top | SIGNOFF PASS | not run: the top is placed, not routed | |
+| core clock at SS, bank | 1.0 ns, no negative slack | setup +27.2 ps (SS), hold +12.1 ps (FF), routed and extracted | route-3 at c137850 |
+| core clock at SS, top | 1.0 ns | placed WNS +20.8 ps, TNS 0 (ideal clocks, an estimate) | place-4 at fe5f5e4 |
+| bilinear rate | 1 quad a cycle | 1024 cycles for 1024 quads | route-3 at c137850 (bench) |
+| trilinear rate | 1 quad in 2 cycles | 1023 cycles for 512 quads (ideal 1023) | route-3 at c137850 (bench) |
+| anisotropic rate | 2N cycles for N:1 | 1017 cycles for 128 quads at 4:1 (ideal 1017) | route-3 at c137850 (bench) |
+| five textures in turn | 1 quad a cycle | 1024 cycles for 1024 quads | route-3 at c137850 (bench) |
+| texels weighted a bank a cycle | 2 to 4 | 4 | route-3 at c137850 (bench) |
 | hit latency | at most 10 cycles | 9 by the pipeline's registers; not measured by a run | plan, "Hit latency" |
 | bank starting utilization | 54% | 54% by the outline script | place-1 at 5e1f96d |
-| channels between partitions | at most 12 um | 11.88 um | place-1 at 5e1f96d |
-| SLVT share | at most 28% at every level | 5.3% (bank, placed), 10.6% (top, synthesized) | place-1 at 5e1f96d, synth-2 at 1dd337e |
-| cells the kit update bans | none after the ECO, near 5% before | 0 at both levels | place-1 at 5e1f96d |
-| bank cells | about 22,000 | 14,804 | place-2 at 7bc06ab |
-| top cells | about 20,000 (60,000 allowed) | 76,377 | synth-2 at 1dd337e |
-| core skew, insertion delay | 100 ps, 595 ps | not measured: no clock tree yet | |
+| channels between partitions | at most 12 um | 11.88 um | place-4 at fe5f5e4 |
+| SLVT share | at most 28% at every level | 6.0% (bank, routed), 10.6% (top, synthesized) | route-3 at c137850, synth-2 at 1dd337e |
+| cells the kit update bans | near 5% before the ECO, none after | 0 at both levels | route-3 at c137850, synth-2 at 1dd337e |
+| bank cells | about 22,000 | 14,802 (16,291 placed) | route-3 at c137850 |
+| top cells | about 20,000 (60,000 allowed) | 76,377: **missed**, see signoff/pending | synth-2 at 1dd337e |
+| clock inside the bank | about 250 ps of the 595 ps insertion | 130 ps latency, 18.8 ps skew at SS | route-3 at c137850 |
+| flat core skew, insertion delay | 100 ps, 595 ps | not measured: the top has no clock tree yet | |
+| static IR drop | 3% a rail: bank 1%, top 2% | bank 0.51% (3.6 mV); top not measured | route-3 at c137850 |
 | idle power | at most 15% of full load | not measured | |
-| static IR drop | 3% a rail (bank 1%, top 2%) | not measured | |
-| setup, hold at every corner after routing | no negative slack | not measured | |
+| scan | full scan, every chain shifts | 1,726 flops (bank), 21,633 (top, one chain) shift | place-4 at fe5f5e4 (scan shift simulation) |
 | ECO: banned cells, kept instances | none, at least 85% | not started | |
 
 ## Layout
@@ -48,7 +53,7 @@ test pins on the south edge, and AHB pins on the east edge. Banks route on M1
 to M6 and the top on M1 to M7, with M8 and M9 carrying the power mesh. The
 sizes and their derivation are in the plan's "Floorplan" section.
 
-![The placed bank partition](runs/tmu_bank_placed.png)
+![The routed bank partition](runs/tmu_bank_routed.png)
 
 ## Documents
 
