@@ -20,94 +20,94 @@ covers the row, and its state at the last run.
      - high
      - Lines mapped to banks by tile parity put at least 9 of a 1:1 quad's 16 taps in one bank, so the stated rates hold only for hand-placed quads.
      - Bank from the texel parity, so each pixel puts one tap in each bank and lane j is pixel j.
-     - Bench run `workload` (throughput figures) and the throughput goals.
+     - Bench run `workload`: 1024, 1023 and 1017 cycles, the ideal counts (run route-3).
    * - R2
      - high
      - Whole-group replay with two ways livelocks: a group that needs three lines of one set never has them all, and three groups that thrash one set in two banks evict each other.
      - Retire and replay by part, one line a bank a part, and only the oldest part may request a fill.
-     - Both protocol models; bench run `misses` with the cases r2_thrash and r2_three_lines.
+     - Both protocol models (no error, run by `make model`); bench run `misses` with the cases r2_thrash and r2_three_lines (passes, run route-3).
    * - R3
      - high
      - Rebuilding pixel 3 as p0 + ddx + ddy samples perspective and dependent-read quads at the wrong texel.
      - The header holds pixel 0's position and the other pixels' offsets, or all four positions in a long header.
-     - Bench run `nonaffine` against the reference model.
+     - Bench run `nonaffine` against the reference model (passes, run route-3).
    * - R4
      - high
      - The expander cannot read the single-port descriptor macro, which the request input reads every cycle.
      - Quad slots in flops beside the expander hold the descriptor fields.
-     - Bench run `descriptors`; the throughput goals.
+     - Bench runs `descriptors` and `workload` (workload_five at 1024 cycles, run route-3).
    * - R5
      - medium
      - A descriptor index beyond the 64-entry table had no defined outcome.
      - A 64-entry descriptor cache with tags and a miss path to the descriptor table in memory.
-     - Bench run `descriptors` (more than 64 indices); the message model.
+     - Bench run `descriptors` with 96 indices (passes, run route-3); the message model.
    * - R6
      - medium
      - With the result port stopped, 12 to 14 quads in flight have nowhere to go.
      - Two-entry result skid buffer. A quad's last part is replayed when it is full.
-     - Bench run `backpressure`; the message model.
+     - Bench run `backpressure` (passes, run route-3); the message model.
    * - R7
      - high
      - The bank clock gate is closed through reset and scan shift, so the banks never reset or shift.
      - The gate enable includes reset and the cycles after it, and its test enable is `scan_en`.
-     - Four-state simulation after reset; scan shift simulation; bench runs `reset_core` and `reset_both`.
+     - Reset from X at both levels and the scan shift simulation through the whole chain (both pass, run place-4); bench runs `reset_core` and `reset_both` (pass, run route-3).
    * - R8
      - high
      - A fill requested before a core reset returns after it into another line's slot, and stale credits overflow the fill buffer.
      - The memory partner shares `rst_n`. Beats carry their request's tag and an unmatched beat is dropped and counted.
-     - Bench run `reset_core` with fills in flight.
+     - Bench run `reset_core` with fills in flight (passes, run route-3).
    * - R9
      - medium
      - 23 tag bits with 5 set and 6 offset bits cover 34 address bits, so textures 16 GiB apart alias.
      - Textures lie in a 16 GiB window whose base is a register.
-     - Bench run `alias`.
+     - Bench run `alias` (passes, run route-3).
    * - R10
      - medium
      - The AHB slave cannot see a core reset, so an access during bring-up reaches logic in reset or stalls the bus.
      - Each reset is synchronized into the other domain. Core-domain accesses get ERROR during a core reset, and the core ignores a fabric in reset.
-     - Bench runs `reset_core`, `reset_fabric` and `reset_both`.
+     - Bench runs `reset_core`, `reset_fabric` and `reset_both` (pass, run route-3).
    * - R11
      - high
      - With registers at the spine edge the hit latency is 11 cycles.
      - No spine-edge registers, and the tag macro samples the set index from the port. The latency is 9.
-     - Placed timing of the tap and return wires; bench measure of the hit latency.
+     - Placed timing of the tap and return wires (top WNS +20.8 ps, run place-4). The hit latency is not yet measured by a run.
    * - R12
      - high
      - About 2,000 full-adder and majority cells in a bank make the ECO exceed its 15% of changed instances.
      - Count banned cells from the first synthesis and keep them near 5% of a bank.
-     - Banned-cell count in every synthesis report.
+     - Banned-cell count in every synthesis report: 0 at both levels (runs synth-2 and route-3).
    * - R13
      - medium
      - The bank's macro column left under 1 um of halo and the die was not square.
      - Tag macro beside the pin edge. Bank height from the data macros, width from utilization, spine from the square outline.
-     - Floorplan scripts and the floorplan check in CI.
+     - Floorplan scripts and the floorplan check in CI (passes, run place-4).
    * - R14
      - high
      - Nine-bit tap weights that include the mip weight and 1/N round badly: a 16:1 quad on a white texture returns 1.25 or 0.75.
      - Banks apply only bilinear weights, which sum to exactly 256. The accumulators apply the mip weight, and the converter divides by N, at full precision.
-     - Bench run `edges` (the 16:1 white case must give 1.0); model self-check.
+     - Bench run `edges`, whose 16:1 white quad gives exactly 1.0 (passes, run route-3); model self-check.
    * - R15
      - high
      - A rewound later group has lost its quad's position when the quad's first entry was freed and overwritten.
      - All entries of a quad are freed together when its last part retires. On a rewind the expander reads the header again.
-     - Bench run `misses` with the case queue_full, whose 16:1 quads fill the queue while later groups miss; the replay model.
+     - Bench run `misses` with the case queue_full, whose 16:1 quads fill the queue while later groups miss (passes, run route-3); the replay model.
    * - R16
      - high
      - Clamped and wrapped taps of one pixel fall in one bank (a 1x1 level, a clamped edge, an odd wrapped width), which has one lane for the pixel.
      - The bank comes from the tap coordinate before clamp or wrap. The line address uses the final coordinate.
-     - Bench run `edges` (1x1 levels, clamped edges).
+     - Bench run `edges` with 1x1 levels, clamped edges and widths of 1 and 2 (passes, run route-3).
    * - R17
      - high
      - Nothing invalidates the caches when a base, a texture or the descriptor table changes, so stale lines hit.
      - Bases take effect only through a LOAD command, which drains, loads and clears every valid bit. INVALIDATE clears them without a load.
-     - Bench run `alias`.
+     - Bench run `alias`, with LOAD and INVALIDATE also sent while quads are in flight (passes, run route-3).
    * - R18
      - high
      - Four descriptor slots limit five textures used in turn to 0.4 quads a cycle.
      - 32 quad slots, one a quad, taken at the tap queue and freed when the result leaves.
-     - Bench run `workload` with the case workload_five: five textures in turn give `five_texture_cycles 1024` for 1024 quads.
+     - Bench run `workload` with the case workload_five: five textures in turn give `five_texture_cycles 1024` for 1024 quads (run route-3).
    * - R19
      - high
      - A fabric reset alone clears the bases while the core is fetching, and wrong lines are cached as valid.
      - The core's working bases are reset only by `rst_n` and loaded whole by LOAD. No request is accepted after a core reset until the first LOAD.
-     - Bench run `reset_fabric`.
+     - Bench run `reset_fabric` (passes, run route-3).
