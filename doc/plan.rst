@@ -327,10 +327,14 @@ entry of the largest quad (17 at 16:1 with a long header). Quad slots are taken
 and freed in circular order, so slot order is request order. A slot is freed
 when its quad's last part retires.
 
-The result skid buffer has two entries. When it is full as a quad's last part
-arrives, the accumulators treat that part as missed and the scheduler rewinds to
-it, so results are never lost and leave in request order. The part's products
-are not added until it is replayed.
+The result skid buffer has two entries, and the converter's six stages stop
+together while it is full. The accumulators count the results in the converter
+and in the buffer, and when those eight places are all taken as a quad's last
+part arrives, they treat that part as missed and the scheduler rewinds to it,
+so results are never lost and leave in request order. The part's products are
+not added until it is replayed. A converted result for a ratio that is not a
+power of two is held until the one before it has advanced four stages, which
+its shared multipliers need.
 
 A group conflicts in a bank when its four taps there need more than one line, or
 two different words of one data macro. The scheduler then splits the group into
