@@ -69,8 +69,8 @@ covers the row, and its state at the last run.
    * - R11
      - high
      - With registers at the spine edge the hit latency is 11 cycles.
-     - No spine-edge registers, and the tag macro samples the set index from the port. The latency is 9.
-     - Placed timing of the tap and return wires (top WNS +20.8 ps, run place-4). The hit latency is not yet measured by a run.
+     - No spine-edge registers, and the tag macro samples the set index from the port. The latency is 10, with the accumulate at edge 10.
+     - Placed timing of the tap and return wires (top WNS +20.8 ps, run place-4); an assertion in the core holds each bank's return to 7 cycles in every bench run.
    * - R12
      - high
      - About 2,000 full-adder and majority cells in a bank make the ECO exceed its 15% of changed instances.

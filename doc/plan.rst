@@ -365,10 +365,12 @@ edge   loaded
 6      weight multiply
 7      bank output register
 8      accumulator input register
-9      accumulator sum
+9      sum of the part's products for each pixel and channel
+10     accumulate, times the group's mip weight
 =====  ===============================================================
 
-The hit latency is 9 cycles, against 10 allowed.
+The hit latency is 10 cycles, the most allowed. An assertion in the core
+holds every bank's return to exactly 7 cycles after its part.
 
 Clocks, resets and modes
 ------------------------

@@ -257,4 +257,11 @@ module tmu_core
   // each flag is a register of the next state
   assign idle = queue_empty && slots_empty && results_empty;
 
+  // hit latency: a part leaves the scheduler's register at edge 0 and comes
+  // back from its bank at edge 7, so the accumulator input register takes it
+  // at edge 8, the part sum at edge 9 and the accumulate at edge 10
+  for (genvar b = 0; b < 4; b++) begin : g_latency
+    assert property (@(posedge clk) disable iff (!rst_n) ret_valid[b] == $past(tap_valid[b], BANK_LATENCY));
+  end
+
 endmodule

@@ -31,7 +31,7 @@ at. Placement figures use ideal clocks and are estimates.
 | anisotropic rate | 2N cycles for N:1 | 1017 cycles for 128 quads at 4:1 (ideal 1017) | route-3 at c137850 (bench) |
 | five textures in turn | 1 quad a cycle | 1024 cycles for 1024 quads | route-3 at c137850 (bench) |
 | texels weighted a bank a cycle | 2 to 4 | 4 | route-3 at c137850 (bench) |
-| hit latency | at most 10 cycles | 9 by the pipeline's registers; not measured by a run | plan, "Hit latency" |
+| hit latency | at most 10 cycles | 10 by the pipeline's registers; the bank's 7 cycles held by an assertion in every bench run | plan, "Hit latency" |
 | bank starting utilization | 54% | 54% by the outline script | place-1 at 5e1f96d |
 | channels between partitions | at most 12 um | 11.88 um | place-4 at fe5f5e4 |
 | SLVT share | at most 28% at every level | 6.0% (bank, routed), 10.6% (top, synthesized) | route-3 at c137850, synth-2 at 1dd337e |
