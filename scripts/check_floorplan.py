@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Holds a placed level (placed.def and synth.v in its build folder) to the
 floorplan and scan targets of its flow settings, and exits 1 on any failed
-item. --set VAR=VALUE overrides one setting."""
+item. --set VAR=VALUE overrides one setting. --final gives the utilization
+and channel of the routed final.def instead."""
 import argparse
 import glob
 import math
@@ -204,13 +205,19 @@ def check_chain(design, lefs, report, level):
             report.item(blocks <= seen, f"scan: the chain passes through all {len(blocks)} partitions")
     hold = "test_mode" if "test_mode" in design["pins"] else "scan_en"
     if hold in design["pins"]:
+        # the gate may sit behind the port's own buffer
         port_net = design["pins"]["scan_out"]["net"]
-        gates = [i for i, p in nets.get(port_net, []) if i != "PIN" and comps[i]["master"].startswith("AND2")]
+        for _ in range(4):
+            drivers = [i for i, p in nets.get(port_net, []) if i != "PIN" and p == "Y"]
+            if not drivers or not re.match(r"^(BUF|HB)", comps[drivers[0]]["master"]):
+                break
+            port_net = pins_of.get((drivers[0], "A"))
+        gates = [i for i, p in nets.get(port_net, []) if i != "PIN" and p == "Y" and comps[i]["master"].startswith("AND2")]
         loads = set()
         todo = [design["pins"][hold]["net"]]
         while todo:
             for inst, pin in nets.get(todo.pop(), []):
-                if inst != "PIN" and re.match(r"^(BUF|HB)", comps[inst]["master"]) and pin == "A":
+                if inst != "PIN" and re.match(r"^(BUF|HB|INV|CKINV)", comps[inst]["master"]) and pin == "A":
                     todo.append(pins_of.get((inst, "Y")))
                 loads.add((inst, pin))
         held = bool(gates) and (gates[0], "B") in loads
@@ -225,8 +232,8 @@ def check_chain(design, lefs, report, level):
             if inst == "PIN":
                 continue
             master = comps[inst]["master"]
-            if re.match(r"^(BUF|HB|INV)", master) and pin == "A":
-                todo.append((pins_of.get((inst, "Y")), flipped ^ master.startswith("INV")))
+            if re.match(r"^(BUF|HB|INV|CKINV)", master) and pin == "A":
+                todo.append((pins_of.get((inst, "Y")), flipped ^ bool(re.match(r"^(INV|CKINV)", master))))
             elif pin in ("SE", "scan_en"):
                 (inverted if flipped else reached).add(inst)
     report.item(scan_flops <= reached and not inverted,
@@ -282,12 +289,10 @@ def check_bank(design, lefs, cfg, limits, report, synth_area):
                 + (f" ({', '.join(off[:4])})" if off else ""))
     layers = {p["layer"] for p in signals.values()}
     report.item(layers <= set(cfg["IO_PLACER_H"].split()), f"pins: signal pins on {sorted(layers)}")
-    blocked = (boxes[0][2] - boxes[0][0] + halo) * height
-    blocked += (tag_box[2] - tag_box[0] + halo) * (tag_box[3] - tag_box[1] + 2 * halo)
-    free = (core_right - die[0]) * height - blocked
-    start = synth_area / free
+    start = synth_area / bank_free_area(design, lefs, cfg)
     target = float(cfg["START_UTILIZATION"])
     report.item(abs(start - target) <= 0.02, f"utilization: {start:.3f} at the start, target {target:.2f}")
+    print(f"figure utilization_start_pct {100 * start:.1f}")
     check_keepouts(design, lefs, halo, report, data + tags)
 
 
@@ -314,6 +319,7 @@ def check_top(design, lefs, cfg, limits, report, synth_area):
                     f"macros: {name} starts on a fourth row pair (y {comp['y']:.3f})")
     channel = ys.get("north", 0) - ys.get("south", 0) - height
     report.item(0 < channel <= float(cfg["CHANNEL_MAX"]) + 1e-6, f"outline: channel between bank rows {channel:.3f} um, at most {cfg['CHANNEL_MAX']}")
+    print(f"figure channel_um {channel:.3f}")
     spine = (width, side - width)
     desc = [n for n, c in comps.items() if c["master"] == "fakeram7_64x256"]
     if desc:
@@ -365,13 +371,67 @@ def check_top(design, lefs, cfg, limits, report, synth_area):
             wrong.append(name)
     report.item(not wrong, "pins: shader on the north edge over the spine, memory and test on the south, AHB at the east end of the channel"
                 + (f" ({', '.join(wrong[:4])})" if wrong else ""))
-    macros_area = sum((lefs[c["master"]]["size"][0] + 2 * halo) * (lefs[c["master"]]["size"][1] + 2 * halo)
-                      for c in comps.values() if lefs.get(c["master"], {}).get("class") == "BLOCK" and c["master"] != "tmu_bank")
-    free = side * (die[3] - die[1]) - 4 * width * height - macros_area
-    start = synth_area / free
+    start = synth_area / top_free_area(design, lefs, cfg)
     report.item(start <= float(cfg["TOP_MAX_UTILIZATION"]), f"utilization: {start:.3f} at the start, at most {cfg['TOP_MAX_UTILIZATION']}")
+    print(f"figure utilization_start_pct {100 * start:.1f}")
     check_keepouts(design, lefs, halo, report, [n for n, c in comps.items() if lefs.get(c["master"], {}).get("class") == "BLOCK"],
                    skip=("tmu_bank",))
+
+
+def bank_free_area(design, lefs, cfg):
+    comps = design["components"]
+    die = design["die"]
+    halo = float(cfg["MACRO_PLACE_HALO"].split()[0])
+    height = die[3] - die[1]
+    data = next(c for c in comps.values() if c["master"] == "fakeram_256x64")
+    tag = next(c for c in comps.values() if c["master"] == "fakeram_32x46")
+    data_box = box_of(data, lefs["fakeram_256x64"])
+    tag_box = box_of(tag, lefs["fakeram_32x46"])
+    blocked = (data_box[2] - data_box[0] + halo) * height
+    blocked += (tag_box[2] - tag_box[0] + halo) * (tag_box[3] - tag_box[1] + 2 * halo)
+    return (die[2] - float(cfg["PIN_MARGIN"]) - die[0]) * height - blocked
+
+
+def top_free_area(design, lefs, cfg):
+    comps = design["components"]
+    die = design["die"]
+    halo = float(cfg["MACRO_PLACE_HALO"].split()[0])
+    width, height = lefs["tmu_bank"]["size"]
+    banks = sum(1 for c in comps.values() if c["master"] == "tmu_bank")
+    macros_area = sum((lefs[c["master"]]["size"][0] + 2 * halo) * (lefs[c["master"]]["size"][1] + 2 * halo)
+                      for c in comps.values() if lefs.get(c["master"], {}).get("class") == "BLOCK" and c["master"] != "tmu_bank")
+    return (die[2] - die[0]) * (die[3] - die[1]) - banks * width * height - macros_area
+
+
+def placed_cell_area(design, lefs):
+    area = 0.0
+    for comp in design["components"].values():
+        macro = lefs.get(comp["master"])
+        if macro and macro["class"] == "CORE" and not comp["master"].startswith(("TAPCELL", "FILLER", "DECAP")):
+            area += macro["size"][0] * macro["size"][1]
+    return area
+
+
+def check_final(design, lefs, cfg, level, report):
+    comps = design["components"]
+    area = placed_cell_area(design, lefs)
+    report.item(area > 0, f"cells: {area:.1f} um2 of standard cells in the routed layout (no taps, fill or decap)")
+    free = bank_free_area(design, lefs, cfg) if level == "tmu_bank" else top_free_area(design, lefs, cfg)
+    final = area / free if free > 0 else float("inf")
+    report.item(0 < final <= 1.0, f"utilization: {final:.3f} in the routed layout, core less macros and halos {free:.1f} um2")
+    print(f"figure utilization_final_pct {100 * final:.1f}")
+    if level == "tmu":
+        height = lefs["tmu_bank"]["size"][1]
+        ys = {"north": [], "south": []}
+        for comp in comps.values():
+            if comp["master"] == "tmu_bank":
+                ys["north" if comp["orient"] in ("N", "FN") else "south"].append(comp["y"])
+        report.item(len(ys["north"]) == 2 and len(ys["south"]) == 2, "macros: two banks in each row")
+        if ys["north"] and ys["south"]:
+            channel = min(ys["north"]) - max(ys["south"]) - height
+            report.item(0 < channel <= float(cfg["CHANNEL_MAX"]) + 1e-6,
+                        f"outline: channel between bank rows {channel:.3f} um, at most {cfg['CHANNEL_MAX']}")
+            print(f"figure channel_um {channel:.3f}")
 
 
 def check_keepouts(design, lefs, halo, report, macros, skip=()):
@@ -415,6 +475,7 @@ def main():
     parser.add_argument("level", choices=["tmu_bank", "tmu"])
     parser.add_argument("build")
     parser.add_argument("--set", action="append", default=[], metavar="VAR=VALUE")
+    parser.add_argument("--final", action="store_true", help="utilization and channel of the routed final.def")
     args = parser.parse_args()
     cfg = settings(args.level, args.set)
     limits = tomllib.load(open(os.path.join(ROOT, f"signoff/{args.level}.limits.toml"), "rb"))
@@ -426,7 +487,13 @@ def main():
     if args.level == "tmu":
         lef_paths.append(os.path.join(ROOT, "build/tmu_bank/tmu_bank.lef"))
     lefs = read_lef(lef_paths)
-    design = read_def(os.path.join(args.build, "placed.def"))
+    design = read_def(os.path.join(args.build, "final.def" if args.final else "placed.def"))
+    if args.final:
+        unplaced = [n for n, c in design["components"].items() if c["status"] == "UNPLACED"]
+        report.item(not unplaced, f"placement: every instance placed ({len(unplaced)} unplaced)")
+        check_final(design, lefs, cfg, args.level, report)
+        print(f"{report.failed} failed")
+        sys.exit(1 if report.failed else 0)
     synth_area = cell_area(os.path.join(args.build, "synth.v"), lefs)
 
     top_layer = limits["routing"]["top_layer"]
