@@ -44,3 +44,22 @@ ci-bench:
 	signoff run signoff/tmu_bank.toml --only lock,design,bench,mutants --out build/signoff/ci-tmu_bank
 
 ci: model-test ci-bench bank-place equivalence top-synth early
+
+# figures that sign-off does not judge: idle power against full load, banned
+# cells and SLVT share, and utilization and channel of the routed layouts
+.PHONY: figures figures-power
+
+figures-power:
+	signoff run signoff/tmu_bank.toml --only power -D window=load -j 4 --out build/signoff/power-load
+	signoff run signoff/tmu_bank.toml --only power -D window=idle -j 4 --out build/signoff/power-idle
+
+figures: figures-power
+	python3 scripts/idle_power.py build/signoff/power-load/report.json build/signoff/power-idle/report.json
+	python3 scripts/cell_report.py build/tmu_bank/synth.v --max-slvt 28
+	python3 scripts/cell_report.py build/tmu_bank/final.def --max-slvt 28
+	python3 scripts/check_floorplan.py tmu_bank build/tmu_bank --final
+	python3 scripts/cell_report.py build/tmu/synth.v --max-slvt 28
+	@if [ -f build/tmu/final.def ]; then \
+		python3 scripts/cell_report.py build/tmu/final.def --max-slvt 28 && \
+		python3 scripts/check_floorplan.py tmu build/tmu --final; \
+	else echo "build/tmu/final.def is missing, so the top's routed figures are not measured"; fi

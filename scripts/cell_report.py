@@ -32,7 +32,10 @@ def masters_of_def(text):
 
 def report(path):
     text = open(path).read()
-    masters = masters_of_def(text) if path.endswith(".def") else masters_of_verilog(text)
+    try:
+        masters = list(masters_of_def(text) if path.endswith(".def") else masters_of_verilog(text))
+    except ValueError:
+        masters = []
     counts = collections.Counter(masters)
     cells = collections.Counter()
     macros = collections.Counter()
@@ -61,7 +64,12 @@ def report(path):
              f"banned by the kit update {sum(ban.values())} ({share(sum(ban.values())):.1f}%)"]
     lines += [f"  {m} {c}" for m, c in sorted(ban.items())]
     lines += [f"flavor {vt} {flavors[vt]} ({share(flavors[vt]):.1f}%)" for vt in ("L", "R", "SL", "SRAM") if flavors[vt]]
-    return "\n".join(lines), share(flavors["SL"]), share(sum(ban.values()))
+    lines += [f"figure cells {total}",
+              f"figure banned_cells {sum(ban.values())}",
+              f"figure banned_pct {share(sum(ban.values())):.1f}",
+              f"figure slvt_cells {flavors['SL']}",
+              f"figure slvt_pct {share(flavors['SL']):.1f}"]
+    return "\n".join(lines), total, share(flavors["SL"]), share(sum(ban.values()))
 
 
 def main():
@@ -70,9 +78,12 @@ def main():
     parser.add_argument("--max-slvt", type=float, help="fail above this SLVT share in percent")
     parser.add_argument("--max-banned", type=float, help="fail above this banned share in percent")
     args = parser.parse_args()
-    text, slvt, ban = report(args.netlist)
+    text, total, slvt, ban = report(args.netlist)
     print(text)
     failed = False
+    if not total:
+        print("FAIL: no standard cells found, so no share can be judged")
+        failed = True
     if args.max_slvt is not None and slvt > args.max_slvt:
         print(f"FAIL: SLVT share {slvt:.1f}% is over {args.max_slvt}%")
         failed = True

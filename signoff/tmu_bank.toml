@@ -61,3 +61,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and are stitched by location after the first placement; the RTL ties scan_out low"
+
+# power window, by the bench's FIGURE pairs (load or idle)
+[vars]
+window = "load"
+
+[power]
+from_ns = "${window}_start_ns"
+to_ns = "${window}_end_ns"
