@@ -36,12 +36,12 @@ place: bank-place top-place
 
 sims: place reset-x scan-shift
 
-# CI: the model's self-checks, the testbench with its mutants at both levels,
+# CI: the model's self-checks, the testbench with its mutants and coverage at both levels,
 # the bank through placement with the placement and floorplan checks, the
 # equivalence of its placed netlist, and the early sign-off of both levels
 ci-bench:
-	signoff run signoff/tmu.toml --only lock,design,bench,mutants --out build/signoff/ci-tmu
-	signoff run signoff/tmu_bank.toml --only lock,design,bench,mutants --out build/signoff/ci-tmu_bank
+	signoff run signoff/tmu.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-tmu
+	signoff run signoff/tmu_bank.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-tmu_bank
 
 ci: model-test ci-bench bank-place equivalence top-synth early
 

@@ -163,3 +163,25 @@ clocks and placement parasitics, so they are estimates.
      - 0
      - 5,328 (die)
      - `route-3 <route-3.rst>`_
+   * - cov-1
+     - 5dbccad
+     - tmu
+     - RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `cov-1 <cov-1.rst>`_
+   * - figures-1
+     - c137850
+     - tmu_bank
+     - GDS
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `figures-1 <figures-1.rst>`_

@@ -41,7 +41,8 @@ at. Placement figures use ideal clocks and are estimates.
 | clock inside the bank | about 250 ps of the 595 ps insertion | 130 ps latency, 18.8 ps skew at SS | route-3 at c137850 |
 | flat core skew, insertion delay | 100 ps, 595 ps | not measured: the top has no clock tree yet | |
 | static IR drop | 3% a rail: bank 1%, top 2% | bank 0.51% (3.6 mV); top not measured | route-3 at c137850 |
-| idle power | at most 15% of full load | not measured | |
+| idle power | at most 15% of full load | bank 0.2% (its clock gated at the top); top not measured | figures-1 at the route-3 layout |
+| coverage of the RTL | 90% of lines and branches | 98.5% of lines, 97.6% of branches (top bench) | cov-1 at 5dbccad |
 | scan | full scan, every chain shifts | 1,726 flops (bank), 21,633 (top, one chain) shift | place-4 at fe5f5e4 (scan shift simulation) |
 | ECO: banned cells, kept instances | none, at least 85% | not started | |
 
@@ -77,8 +78,8 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the reference model's self-checks, the testbench and its mutants
-through sign-off at both levels, the bank's synthesis and placement, the
+It runs the reference model's self-checks, the testbench with its mutants
+and coverage through sign-off at both levels, the bank's synthesis and placement, the
 equivalence of the placed bank netlist with its RTL, the early sign-off
 checks of both levels and the floorplan check. Other targets:
 
