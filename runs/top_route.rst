@@ -113,6 +113,47 @@ The plan's budget of 595 ps insertion and 100 ps skew is met. The earlier
 run ``build/signoff/tmu-timing``, on the first layout, passed routing and
 clocks and failed electrical and slack with the lines quoted above.
 
+The full run ``signoff run signoff/tmu.toml -j 4 --out build/signoff/tmu-full``
+was started once no other sign-off run was active. These checks had passed
+when this record was written: lock, placement, design, lvs, crossings, grid,
+coverage, parasitics, electrical, slack, corners, bench, power, routing,
+macros, exceptions, constrained, clocks and sdc.
+These did not pass:
+
+size (OPEN)
+   ``fail cells: 77326 cells (at most 60000), buffers and ties aside; 40000
+   planned``. The top's size is already an open point of synthesis.
+
+structure
+   ``fail unread_input: 33 unread inputs not listed under [[allow]] what =
+   "unread_input": ahb_haddr[10], ahb_haddr[11], ...``. These come from the
+   RTL and need an ``[[allow]]`` entry with a reason, or logic that reads
+   them.
+
+equiv, rtl (macros)
+   ``fail macros: 4 of 1493 macro inputs differ from the synthesised netlist:
+   u_bank3/scan_in, u_bank2/scan_in, u_bank1/scan_in, u_bank0/scan_in``.
+   The chain is stitched through the banks after the first placement, so
+   their ``scan_in`` pins no longer have the synthesized drivers.
+
+rtl (registers)
+   ``fail registers: 238 of 13613 registers' next states differ from the
+   RTL: u_front.r0_carry[0], ...``, with 1,124 registers on each side without
+   a partner (``u_front.r1_xr[*]`` against ``u_front.f_h[*]``). Synthesis
+   has restructured ``u_front``'s registers; this does not come from the
+   layout.
+
+ir
+   ``fail drop/VDD: 9.8929 % (at most 2), 69.2 mV at
+   u_core.u_queue.u_ram.g_half[1].u_macro (113.37, 138.96)`` and
+   ``fail drop/VSS: 10.003 % (at most 2), 70 mV`` at the same macro, with
+   the supply taken in over the 20 M8 pin shapes of each net. The tap queue
+   takes its M4 supply only from the M5 stripes above it, and sign-off was
+   given no bump positions (``[power] sources``).
+
+The checks still running at that time (drc, mutants, gatesim, levels,
+goals, faults and record among them) have no result here.
+
 Open points
 -----------
 
@@ -120,6 +161,13 @@ Open points
   corner). A soft placement blockage over that corner of the strip, or a
   shader pin span that starts a few microns east of the bank's edge, should
   clear it.
+- IR drop is 9.9% on VDD and 10.0% on VSS at the tap queue, against 2%.
+  The memories need their own straps to M6 and M7, and sign-off needs the
+  real bump positions as power sources.
+- The router's own drop analysis in the final report read 156 mV worst and
+  warned that metal of the four banks' VDD pins is joined to no source
+  (PSM-9101, u_bank0/VDD first). Sign-off's grid and macros checks passed,
+  so this was not followed further.
 - Hold is repaired three times, with 7,900 buffers in all, because each
   stage's estimate reads fast-corner hold differently from the next.
 - The top's synthesis stamp lists ``tools/tools.mk``, so extending the make

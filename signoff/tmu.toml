@@ -6,12 +6,12 @@ synth = "build/tmu/synth.v"
 def = "build/tmu/final.def"
 gds = "build/tmu/final.gds"
 
-# the bank, hardened and placed four times
+# the bank, hardened and placed four times, with the views of its routed layout
 [[macro]]
 name = "tmu_bank"
-lef = "build/tmu_bank/tmu_bank.lef"
+lef = "build/tmu_bank/route/views/tmu_bank.lef"
 gds = "build/tmu_bank/final.gds"
-lib = { slow = "build/tmu_bank/tmu_bank_slow.lib", typical = "build/tmu_bank/tmu_bank_typical.lib", fast = "build/tmu_bank/tmu_bank_fast.lib" }
+lib = { slow = "build/tmu_bank/route/views/tmu_bank_slow.lib", typical = "build/tmu_bank/route/views/tmu_bank_typical.lib", fast = "build/tmu_bank/route/views/tmu_bank_fast.lib" }
 
 # memories inside the bank
 [[macro]]

@@ -6,8 +6,8 @@ include $(FLOW_DIR)/asap7.mk
 export SDC_FILE = $(FLOW_DIR)/../constraints/tmu.sdc
 export TMU_SDC = $(SDC_FILE)
 
-# the placed bank's views, the descriptor cache and the tap queue
-BANK_VIEWS = $(FLOW_DIR)/../build/tmu_bank
+# the routed bank's views, the descriptor cache and the tap queue
+BANK_VIEWS = $(FLOW_DIR)/../build/tmu_bank/route/views
 MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export ADDITIONAL_LEFS = $(BANK_VIEWS)/tmu_bank.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export MACRO_SLOW_LIBS = $(BANK_VIEWS)/tmu_bank_slow.lib $(MEMORY_LIBS)
@@ -37,3 +37,7 @@ export MAX_ROUTING_LAYER = M7
 # scan, and logic that stays as synthesis wrote it
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/tmu/post_floorplan.tcl
 export KEEP_LOGIC = u_reset_core.* u_reset_fabric.*
+
+# clock tree, routing and finish
+include $(FLOW_DIR)/tmu/cts.mk
+include $(FLOW_DIR)/tmu/route.mk
