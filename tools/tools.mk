@@ -1,4 +1,4 @@
-# make -f tools/tools.mk bank-synth | bank-place | bank-route | top-synth | top-place | pictures | early
+# make -f tools/tools.mk bank-synth | bank-place | bank-cts | bank-route | top-synth | top-place | top-cts | top-route | pictures | early
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
@@ -27,7 +27,7 @@ define stamp
 	@rm -f $(1).new
 endef
 
-.PHONY: FORCE bank-synth bank-place bank-cts bank-route top-synth top-place pictures early check
+.PHONY: FORCE bank-synth bank-place bank-cts bank-route top-synth top-place top-cts top-route pictures early check
 FORCE:
 
 # synthesis
@@ -95,20 +95,21 @@ $(1)/placed.stamp: $(1)/netlist.stamp $(1)/flow.stamp $(3)
 endef
 
 $(eval $(call place_level,$(BANK),tmu_bank,,1))
-$(eval $(call place_level,$(TOP),tmu,$(BANK)/placed.stamp,0))
+$(eval $(call place_level,$(TOP),tmu,$(BANK)/route/views.done,0))
 
 $(BANK)/tmu_bank_slow.lib $(BANK)/tmu_bank.lef: $(BANK)/placed.stamp
 
 bank-place: $(BANK)/placed.stamp pictures-bank check-bank
 
-# clock tree, routing, fill, GDS and views of the bank, one stock flow stage
-# at a time. Each stage keeps its database, constraints, DEF and a report of
-# each corner in build/tmu_bank/route/, and starts again only when the content
-# of the stage before it or of its own settings changes. A stage first puts
-# its input back into the flow's results, so that a placement that gives the
-# same database again leaves the later stages standing.
+# clock tree, routing, fill and GDS of each level, one stock flow stage at a
+# time. Each stage keeps its database, constraints, DEF and a report of each
+# corner in build/LEVEL/route/, and starts again only when the content of the
+# stage before it or of its own settings changes. A stage first puts its
+# input back into the flow's results, so that a placement that gives the same
+# database again leaves the later stages standing.
 ROUTED := $(BANK)/route
 BANK_RESULTS := $(call results,$(BANK),tmu_bank)
+TOP_ROUTED := $(TOP)/route
 
 # The tree builder spends skew on data paths unless -max_skew bounds it, and
 # the port budgets want every register near the mean arrival. CTS_ARGS
@@ -116,79 +117,96 @@ BANK_RESULTS := $(call results,$(BANK),tmu_bank)
 BANK_CTS_MAX_SKEW ?= 20
 BANK_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$$(CTS_BUF_LIST)} -max_skew $(BANK_CTS_MAX_SKEW)
 # Setup and hold are repaired again on extracted wires after detailed routing.
-bank_orfs = $(call orfs,$(BANK),tmu_bank) CTS_ARGS='$(BANK_CTS_ARGS)' POST_DETAIL_ROUTE_TCL=$(ROOT)/tools/repair_routed.tcl
+BANK_ORFS = $(call orfs,$(BANK),tmu_bank) CTS_ARGS='$(BANK_CTS_ARGS)' POST_DETAIL_ROUTE_TCL=$(ROOT)/tools/repair_routed.tcl
+
+# At the top the tree balances the bank clock gates against the insertion
+# delay in the banks' views, and the memories join the register tree after it.
+TOP_CTS_MAX_SKEW ?= 30
+TOP_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$$(CTS_BUF_LIST)} -max_skew $(TOP_CTS_MAX_SKEW)
+TOP_ORFS = $(call orfs,$(TOP),tmu) CTS_ARGS='$(TOP_CTS_ARGS)' POST_DETAIL_ROUTE_TCL=$(ROOT)/tools/repair_routed.tcl
 
 # stage report: timing at each corner in a session of its own, and the DEF
 stage_report = for corner in slow fast; do \
-	$(bank_orfs) RUN_TCL=$(ROOT)/flow/route/report.tcl STAGE=$(1) STAGE_ODB=$(ROUTED)/$(1).odb STAGE_PARASITICS=$(2) \
-		REPORT_CORNER=$$corner REPORT_OUT=$(ROUTED)/$(1)_$$corner $$([ $$corner = slow ] && echo STAGE_DEF=$(ROUTED)/$(1).def) \
-		run-tcl > $(ROUTED)/$(1)_$$corner.log 2>&1 || { tail -20 $(ROUTED)/$(1)_$$corner.log; exit 1; }; \
-	head -6 $(ROUTED)/$(1)_$$corner.txt; done
+	$($(3)) RUN_TCL=$(ROOT)/flow/route/report.tcl STAGE=$(1) STAGE_ODB=$(4)/$(1).odb STAGE_PARASITICS=$(2) \
+		REPORT_CORNER=$$corner REPORT_OUT=$(4)/$(1)_$$corner $$([ $$corner = slow ] && echo STAGE_DEF=$(4)/$(1).def) \
+		run-tcl > $(4)/$(1)_$$corner.log 2>&1 || { tail -20 $(4)/$(1)_$$corner.log; exit 1; }; \
+	head -6 $(4)/$(1)_$$corner.txt; done
 
-$(ROUTED)/cts.args: FORCE
-	@mkdir -p $(ROUTED)
-	@echo '$(BANK_CTS_ARGS)' | cmp -s - $@ || echo '$(BANK_CTS_ARGS)' > $@
+# $(1) level folder, $(2) design, $(3) prefix of its flow command and tree
+# arguments, $(4) settings of the tree, $(5) of the final report, $(6)
+# layouts merged into the GDS
+define route_level
+$(1)/route/cts.args: FORCE
+	@mkdir -p $(1)/route
+	@echo '$$($(3)_CTS_ARGS)' | cmp -s - $$@ || echo '$$($(3)_CTS_ARGS)' > $$@
 
-$(ROUTED)/cts.inputs: $(BANK)/placed.stamp $(ROUTED)/cts.args FORCE
-	$(call stamp,$@,$(BANK_RESULTS)/3_place.odb $(BANK_RESULTS)/3_place.sdc $(ROUTED)/cts.args \
-		flow/tmu_bank/cts.mk flow/route/pre_cts.tcl flow/route/post_cts.tcl constraints/tmu_bank.sdc)
+$(1)/route/cts.inputs: $(1)/placed.stamp $(1)/route/cts.args FORCE
+	$$(call stamp,$$@,$(call results,$(1),$(2))/3_place.odb $(call results,$(1),$(2))/3_place.sdc $(1)/route/cts.args \
+		$(4) constraints/$(2).sdc)
 
-$(ROUTED)/cts.done: $(ROUTED)/cts.inputs
-	$(bank_orfs) do-cts > $(ROUTED)/cts.log 2>&1 || (tail -40 $(ROUTED)/cts.log; false)
-	cp $(BANK_RESULTS)/4_cts.odb $(ROUTED)/cts.odb
-	cp $(BANK_RESULTS)/4_cts.sdc $(ROUTED)/cts.sdc
-	$(call stage_report,cts,placement)
-	touch $@
+$(1)/route/cts.done: $(1)/route/cts.inputs
+	$$($(3)_ORFS) do-cts > $(1)/route/cts.log 2>&1 || (tail -40 $(1)/route/cts.log; false)
+	cp $(call results,$(1),$(2))/4_cts.odb $(1)/route/cts.odb
+	cp $(call results,$(1),$(2))/4_cts.sdc $(1)/route/cts.sdc
+	$$(call stage_report,cts,placement,$(3)_ORFS,$(1)/route)
+	touch $$@
 
-$(ROUTED)/grt.inputs: $(ROUTED)/cts.done FORCE
-	$(call stamp,$@,$(ROUTED)/cts.odb $(ROUTED)/cts.sdc flow/tmu_bank/route.mk)
+$(1)/route/grt.inputs: $(1)/route/cts.done FORCE
+	$$(call stamp,$$@,$(1)/route/cts.odb $(1)/route/cts.sdc flow/$(2)/route.mk)
 
-$(ROUTED)/grt.done: $(ROUTED)/grt.inputs
-	cp $(ROUTED)/cts.odb $(BANK_RESULTS)/4_cts.odb
-	cp $(ROUTED)/cts.sdc $(BANK_RESULTS)/4_cts.sdc
-	$(bank_orfs) do-5_1_grt > $(ROUTED)/grt.log 2>&1 || (tail -40 $(ROUTED)/grt.log; false)
-	cp $(BANK_RESULTS)/5_1_grt.odb $(ROUTED)/grt.odb
-	cp $(BANK_RESULTS)/5_1_grt.sdc $(ROUTED)/grt.sdc
-	$(call stage_report,grt,global_routing)
-	touch $@
+$(1)/route/grt.done: $(1)/route/grt.inputs
+	cp $(1)/route/cts.odb $(call results,$(1),$(2))/4_cts.odb
+	cp $(1)/route/cts.sdc $(call results,$(1),$(2))/4_cts.sdc
+	$$($(3)_ORFS) do-5_1_grt > $(1)/route/grt.log 2>&1 || (tail -40 $(1)/route/grt.log; false)
+	cp $(call results,$(1),$(2))/5_1_grt.odb $(1)/route/grt.odb
+	cp $(call results,$(1),$(2))/5_1_grt.sdc $(1)/route/grt.sdc
+	$$(call stage_report,grt,global_routing,$(3)_ORFS,$(1)/route)
+	touch $$@
 
-$(ROUTED)/drt.inputs: $(ROUTED)/grt.done FORCE
-	$(call stamp,$@,$(ROUTED)/grt.odb $(ROUTED)/grt.sdc flow/tmu_bank/route.mk tools/repair_routed.tcl)
+$(1)/route/drt.inputs: $(1)/route/grt.done FORCE
+	$$(call stamp,$$@,$(1)/route/grt.odb $(1)/route/grt.sdc flow/$(2)/route.mk tools/repair_routed.tcl)
 
-$(ROUTED)/drt.done: $(ROUTED)/drt.inputs
-	cp $(ROUTED)/grt.odb $(BANK_RESULTS)/5_1_grt.odb
-	cp $(ROUTED)/grt.sdc $(BANK_RESULTS)/5_1_grt.sdc
-	$(bank_orfs) do-5_2_route > $(ROUTED)/drt.log 2>&1 || (tail -40 $(ROUTED)/drt.log; false)
-	cp $(BANK_RESULTS)/5_2_route.odb $(ROUTED)/drt.odb
-	cp $(BANK)/orfs/reports/asap7/tmu_bank/base/5_route_drc.rpt $(ROUTED)/drt_violations.rpt
-	cp $(BANK)/orfs/reports/asap7/tmu_bank/base/drt_antennas.log $(ROUTED)/drt_antennas.log
-	$(call stage_report,drt,extracted)
-	touch $@
+$(1)/route/drt.done: $(1)/route/drt.inputs
+	cp $(1)/route/grt.odb $(call results,$(1),$(2))/5_1_grt.odb
+	cp $(1)/route/grt.sdc $(call results,$(1),$(2))/5_1_grt.sdc
+	$$($(3)_ORFS) do-5_2_route > $(1)/route/drt.log 2>&1 || (tail -40 $(1)/route/drt.log; false)
+	cp $(call results,$(1),$(2))/5_2_route.odb $(1)/route/drt.odb
+	cp $(1)/orfs/reports/asap7/$(2)/base/5_route_drc.rpt $(1)/route/drt_violations.rpt
+	cp $(1)/orfs/reports/asap7/$(2)/base/drt_antennas.log $(1)/route/drt_antennas.log
+	$$(call stage_report,drt,extracted,$(3)_ORFS,$(1)/route)
+	touch $$@
 
 # filler cells, the final database, DEF and netlist
-$(ROUTED)/final.inputs: $(ROUTED)/drt.done FORCE
-	$(call stamp,$@,$(ROUTED)/drt.odb $(ROUTED)/grt.sdc flow/tmu_bank/route.mk)
+$(1)/route/final.inputs: $(1)/route/drt.done FORCE
+	$$(call stamp,$$@,$(1)/route/drt.odb $(1)/route/grt.sdc flow/$(2)/route.mk $(5))
 
-$(ROUTED)/final.done: $(ROUTED)/final.inputs
-	cp $(ROUTED)/drt.odb $(BANK_RESULTS)/5_2_route.odb
-	cp $(ROUTED)/grt.sdc $(BANK_RESULTS)/5_1_grt.sdc
-	$(bank_orfs) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report \
-		> $(ROUTED)/final.log 2>&1 || (tail -40 $(ROUTED)/final.log; false)
-	cp $(BANK_RESULTS)/6_final.odb $(ROUTED)/final.odb
-	cp $(BANK_RESULTS)/6_final.sdc $(ROUTED)/final.sdc
-	cp $(BANK_RESULTS)/6_final.def $(BANK)/final.def
-	cp $(BANK_RESULTS)/6_final.v $(BANK)/final.v
-	$(call stage_report,final,extracted)
-	touch $@
+$(1)/route/final.done: $(1)/route/final.inputs
+	cp $(1)/route/drt.odb $(call results,$(1),$(2))/5_2_route.odb
+	cp $(1)/route/grt.sdc $(call results,$(1),$(2))/5_1_grt.sdc
+	$$($(3)_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report \
+		> $(1)/route/final.log 2>&1 || (tail -40 $(1)/route/final.log; false)
+	cp $(call results,$(1),$(2))/6_final.odb $(1)/route/final.odb
+	cp $(call results,$(1),$(2))/6_final.sdc $(1)/route/final.sdc
+	cp $(call results,$(1),$(2))/6_final.def $(1)/final.def
+	cp $(call results,$(1),$(2))/6_final.v $(1)/final.v
+	$$(call stage_report,final,extracted,$(3)_ORFS,$(1)/route)
+	touch $$@
 
-$(ROUTED)/gds.inputs: $(ROUTED)/final.done FORCE
-	$(call stamp,$@,$(BANK)/final.def flow/tmu_bank/route.mk)
+$(1)/route/gds.inputs: $(1)/route/final.done FORCE
+	$$(call stamp,$$@,$(1)/final.def flow/$(2)/route.mk $(6))
 
-$(ROUTED)/gds.done: $(ROUTED)/gds.inputs
-	cp $(BANK)/final.def $(BANK_RESULTS)/6_final.def
-	$(bank_orfs) do-gds > $(ROUTED)/gds.log 2>&1 || (tail -40 $(ROUTED)/gds.log; false)
-	cp $(BANK_RESULTS)/6_final.gds $(BANK)/final.gds
-	touch $@
+$(1)/route/gds.done: $(1)/route/gds.inputs
+	cp $(1)/final.def $(call results,$(1),$(2))/6_final.def
+	$$($(3)_ORFS) do-gds > $(1)/route/gds.log 2>&1 || (tail -40 $(1)/route/gds.log; false)
+	cp $(call results,$(1),$(2))/6_final.gds $(1)/final.gds
+	touch $$@
+endef
+
+$(eval $(call route_level,$(BANK),tmu_bank,BANK,flow/tmu_bank/cts.mk flow/route/pre_cts.tcl flow/route/post_cts.tcl,,))
+$(eval $(call route_level,$(TOP),tmu,TOP,flow/tmu/cts.mk flow/tmu/pre_cts.tcl flow/tmu/post_cts.tcl flow/route/post_cts.tcl,flow/tmu/final_report.tcl,build/tmu_bank/final.gds))
+
+# the top merges the routed bank's layout
+$(TOP_ROUTED)/gds.inputs: $(ROUTED)/gds.done
 
 # abstract and timing views of the routed bank, each corner in a session of its own
 $(ROUTED)/views.inputs: $(ROUTED)/final.done FORCE
@@ -197,13 +215,15 @@ $(ROUTED)/views.inputs: $(ROUTED)/final.done FORCE
 $(ROUTED)/views.done: $(ROUTED)/views.inputs
 	mkdir -p $(ROUTED)/views
 	for corner in slow typical fast; do \
-		$(bank_orfs) RUN_TCL=$(ROOT)/flow/route/views.tcl VIEW_ODB=$(ROUTED)/final.odb VIEW_DIR=$(ROUTED)/views \
+		$(BANK_ORFS) RUN_TCL=$(ROOT)/flow/route/views.tcl VIEW_ODB=$(ROUTED)/final.odb VIEW_DIR=$(ROUTED)/views \
 			VIEW_CORNER=$$corner run-tcl > $(ROUTED)/views_$$corner.log 2>&1 || { tail -20 $(ROUTED)/views_$$corner.log; exit 1; }; \
 	done
 	touch $@
 
 bank-cts: $(ROUTED)/cts.done
 bank-route: $(ROUTED)/gds.done $(ROUTED)/views.done
+top-cts: $(TOP_ROUTED)/cts.done
+top-route: $(TOP_ROUTED)/gds.done
 
 top-place: $(TOP)/placed.stamp pictures-top check-top
 
@@ -221,7 +241,7 @@ $(ROOT)/runs/tmu_bank_placed.png: $(BANK)/placed.stamp
 	$(OPENROAD) -no_init -threads $(THREADS) -exit $(ROOT)/flow/scripts/picture.tcl > $(BANK)/picture.log 2>&1
 
 $(ROOT)/runs/tmu_placed.png: $(TOP)/placed.stamp
-	PICTURE_LEFS="$(PICTURE_BASE_LEFS) $(LEFS)/fakeram7_64x256.lef $(LEFS)/fakeregfile_128x64.lef $(BANK)/tmu_bank.lef" \
+	PICTURE_LEFS="$(PICTURE_BASE_LEFS) $(LEFS)/fakeram7_64x256.lef $(LEFS)/fakeregfile_128x64.lef $(ROUTED)/views/tmu_bank.lef" \
 	PICTURE_DEF=$(TOP)/placed.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) -no_init -threads $(THREADS) -exit $(ROOT)/flow/scripts/picture.tcl > $(TOP)/picture.log 2>&1
 
