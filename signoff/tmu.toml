@@ -48,9 +48,9 @@ sdc = ["constraints/tmu.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in", "scan_out"]
+ports = ["scan_in", "scan_out", "u_bank*/scan_in"]
 stage = "layout"
-reason = "flops become scan flops after the floorplan and one chain through the top and the four banks is stitched by location after the first placement"
+reason = "flops become scan flops after the floorplan and one chain through the top and the four banks is stitched by location after the first placement, so each bank's scan_in is rewired from the RTL's daisy chain"
 
 # resets
 [[crossing]]
@@ -80,3 +80,8 @@ scheme = "qualified"
 from = ["u_regs.resp_data"]
 reason = "held by the core from its answer toggle on; the AHB slave takes it when the synchronized answer arrives"
 
+# AHB-Lite inputs that this slave never needs
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[8]", "ahb_haddr[9]", "ahb_haddr[10]", "ahb_haddr[11]", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "the register window is 256 bytes, burst, protection and lock change nothing for single 32-bit registers, and SEQ and NONSEQ transfers are taken alike"
