@@ -185,3 +185,14 @@ clocks and placement parasitics, so they are estimates.
      - \-
      - \-
      - `figures-1 <figures-1.rst>`_
+   * - top-route-1
+     - 70b0eea
+     - tmu
+     - GDS, timing sign-off
+     - +0.020
+     - 0
+     - +0.012
+     - 84
+     - 0
+     - 45,728 (die)
+     - `top-route-1 <top_route.rst>`_

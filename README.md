@@ -11,7 +11,8 @@ RGBA FP16 colors. Misses go out on a 40-bit request port and are filled over a
 It is built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C) as a top level, `tmu`,
 and a bank partition, `tmu_bank`, hardened once and placed four times. The bank
 is routed and signed off (SIGNOFF PASS). **The top is not signed off**: it is
-placed but not yet routed, and its misses are listed in `signoff/pending`.
+routed to GDS and meets timing at every corner, and its misses (size, IR drop,
+register equivalence) are listed in `signoff/pending`.
 
 ![The placed top level: four banks around the spine](runs/tmu_placed.png)
 
@@ -23,9 +24,9 @@ at. Placement figures use ideal clocks and are estimates.
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
 | sign-off, bank | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | route-3 at c137850 |
-| sign-off, top | SIGNOFF PASS | not run: the top is placed, not routed | |
+| sign-off, top | SIGNOFF PASS | not signed off: routed to GDS; timing passes, misses in signoff/pending | top-route-1 at 70b0eea |
 | core clock at SS, bank | 1.0 ns, no negative slack | setup +27.2 ps (SS), hold +12.1 ps (FF), routed and extracted | route-3 at c137850 |
-| core clock at SS, top | 1.0 ns | placed WNS +20.8 ps, TNS 0 (ideal clocks, an estimate) | place-4 at fe5f5e4 |
+| core clock at SS, top | 1.0 ns, no negative slack | setup +19.7 ps (SS), hold +12.5 ps (FF), routed and extracted | top-route-1 at 70b0eea |
 | bilinear rate | 1 quad a cycle | 1024 cycles for 1024 quads | route-3 at c137850 (bench) |
 | trilinear rate | 1 quad in 2 cycles | 1023 cycles for 512 quads (ideal 1023) | route-3 at c137850 (bench) |
 | anisotropic rate | 2N cycles for N:1 | 1017 cycles for 128 quads at 4:1 (ideal 1017) | route-3 at c137850 (bench) |
@@ -39,8 +40,8 @@ at. Placement figures use ideal clocks and are estimates.
 | bank cells | about 22,000 | 14,802 (16,291 placed) | route-3 at c137850 |
 | top cells | about 20,000 (60,000 allowed) | 76,377: **missed**, see signoff/pending | synth-2 at 1dd337e |
 | clock inside the bank | about 250 ps of the 595 ps insertion | 130 ps latency, 18.8 ps skew at SS | route-3 at c137850 |
-| flat core skew, insertion delay | 100 ps, 595 ps | not measured: the top has no clock tree yet | |
-| static IR drop | 3% a rail: bank 1%, top 2% | bank 0.51% (3.6 mV); top not measured | route-3 at c137850 |
+| core skew, insertion delay | 100 ps, 595 ps, flat | top's own registers: 25.5 ps skew, 271 ps latency at SS; flat across the levels not measured | top-route-1 at 70b0eea |
+| static IR drop | 3% a rail: bank 1%, top 2% | bank 0.51% (3.6 mV); top 9.9% (69 mV at the tap queue): **missed** | route-3 at c137850, top-route-1 at 70b0eea |
 | idle power | at most 15% of full load | bank 0.2% (its clock gated at the top); top not measured | figures-1 at the route-3 layout |
 | coverage of the RTL | 90% of lines and branches | 98.5% of lines, 97.6% of branches (top bench) | cov-1 at 5dbccad |
 | scan | full scan, every chain shifts | 1,726 flops (bank), 21,633 (top, one chain) shift | place-4 at fe5f5e4 (scan shift simulation) |
