@@ -47,10 +47,10 @@ name = "shift"
 sdc = ["constraints/tmu.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in", "scan_out", "u_bank*/scan_in"]
+hold = { scan_en = 0, "u_bank*/scan_in" = 0 }
+ports = ["scan_in", "scan_out"]
 stage = "layout"
-reason = "flops become scan flops after the floorplan and one chain through the top and the four banks is stitched by location after the first placement, so each bank's scan_in is rewired from the RTL's daisy chain"
+reason = "flops become scan flops after the floorplan and one chain through the top and the four banks is stitched by location after the first placement, so each bank's scan_in is fed by the top's chain rather than by the RTL's daisy chain; it carries data only in shift, so it is held in both designs"
 
 # resets
 [[crossing]]
