@@ -196,3 +196,14 @@ clocks and placement parasitics, so they are estimates.
      - 0
      - 45,728 (die)
      - `top-route-1 <top_route.rst>`_
+   * - route-4
+     - 18287e1
+     - tmu_bank
+     - GDS, SIGNOFF PASS
+     - +0.027
+     - 0
+     - +0.012
+     - 0
+     - 0
+     - 5,328 (die)
+     - `route-4 <route-4.rst>`_

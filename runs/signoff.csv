@@ -15,7 +15,7 @@ tmu_bank,excepted_endpoints,0
 tmu_bank,exceptions,2
 tmu_bank,hold_slack_ns,0.012144
 tmu_bank,period_ns,1
-tmu_bank,power_mw,20.5476
+tmu_bank,power_mw,25.7495
 tmu_bank,setup_slack_ns,0.027244
 tmu_bank,synth_cells,14804
 tmu_bank,timed_endpoints,7891

@@ -23,7 +23,7 @@ at. Placement figures use ideal clocks and are estimates.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| sign-off, bank | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | route-3 at c137850 |
+| sign-off, bank | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | route-4 at 18287e1 (route-3 at c137850 before it) |
 | sign-off, top | SIGNOFF PASS | not signed off: routed to GDS; timing passes, misses in signoff/pending | top-route-1 at 70b0eea |
 | core clock at SS, bank | 1.0 ns, no negative slack | setup +27.2 ps (SS), hold +12.1 ps (FF), routed and extracted | route-3 at c137850 |
 | core clock at SS, top | 1.0 ns, no negative slack | setup +19.7 ps (SS), hold +12.5 ps (FF), routed and extracted | top-route-1 at 70b0eea |
@@ -41,7 +41,7 @@ at. Placement figures use ideal clocks and are estimates.
 | top cells | about 20,000 (60,000 allowed) | 76,377: **missed**, see signoff/pending | synth-2 at 1dd337e |
 | clock inside the bank | about 250 ps of the 595 ps insertion | 130 ps latency, 18.8 ps skew at SS | route-3 at c137850 |
 | core skew, insertion delay | 100 ps, 595 ps, flat | top's own registers: 25.5 ps skew, 271 ps latency at SS; flat across the levels not measured | top-route-1 at 70b0eea |
-| static IR drop | 3% a rail: bank 1%, top 2% | bank 0.51% (3.6 mV); top 9.9% (69 mV at the tap queue): **missed** | route-3 at c137850, top-route-1 at 70b0eea |
+| static IR drop | 3% a rail: bank 1%, top 2% | bank 0.63% (4.4 mV, load window); top 9.9% (69 mV at the tap queue): **missed** | route-4 at 18287e1, top-route-1 at 70b0eea |
 | idle power | at most 15% of full load | bank 0.2% (its clock gated at the top); top not measured | figures-1 at the route-3 layout |
 | coverage of the RTL | 90% of lines and branches | 98.5% of lines, 97.6% of branches (top bench) | cov-1 at 5dbccad |
 | scan | full scan, every chain shifts | 1,726 flops (bank), 21,633 (top, one chain) shift | place-4 at fe5f5e4 (scan shift simulation) |
