@@ -60,7 +60,11 @@ routes on M1 to M6, with its supply pins on M6.
 State of delivery
 -----------------
 
-Both levels are placed. The clock trees, routing, GDS, the bank's routed
-abstract and timing views and sign-off of the routed levels are not done
-yet, so no timing figure here is signed off. The open items are listed in
-`signoff/pending` and in the README.
+The bank is routed to GDS and signed off, with its routed abstract and its
+slow, typical and fast timing views, each written in a session of its own
+without the clock port's driving cell (`make bank-route`). The top is routed
+to GDS on those views (`make top-route`) and meets setup and hold at every
+corner, but it is not signed off: its size, its static IR drop and the
+register comparison of its netlist with the RTL are open, as listed in
+`signoff/pending` and in the README. Flat timing across both levels, the
+flat clock skew and the ECO onto the kit update are not done yet.
