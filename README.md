@@ -14,7 +14,7 @@ is routed and signed off (SIGNOFF PASS). **The top is not signed off**: it is
 routed to GDS and meets timing at every corner, and its misses (size, IR drop,
 register equivalence) are listed in `signoff/pending`.
 
-![The placed top level: four banks around the spine](runs/tmu_placed.png)
+![The routed top level: four banks around the spine](runs/tmu_routed.png)
 
 ## Targets and measured results
 
