@@ -174,3 +174,16 @@ Open points
   rules ran synthesis and placement again.
 - The M5 stripes of the power grid reach 23 nm beyond the die's north and
   south edges (GRT-0041 on VSS), as they did before this run.
+
+A second full run
+-----------------
+
+A second full run on the same layout, with the unread AHB inputs listed under
+`[[allow]]`, passed structure, grid, crossings, LVS, electrical, parasitics,
+slack, corners, coverage and bench before this record was written (excerpt in
+`signoff/tmu-top-route-1.txt`). It stopped on equivalence because its
+configuration named the banks' `scan_in` pins under `[[inserted]] ports`,
+which takes top-level ports only. Held at 0 in both designs instead, beside
+`scan_en`, the pins let `--only equiv` pass 6 of 6 items; `rtl` still fails in
+`u_front` and stands in `signoff/pending`. drc, gatesim, power, ir, mutants,
+levels and record of that run have no result here.
