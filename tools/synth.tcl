@@ -1,4 +1,4 @@
-set options {blackbox {} lib {} keep {} vt {LVT RVT SLVT} threads 8 effort medium}
+set options {blackbox {} lib {} keep {} vt {LVT RVT SLVT} threads 8 effort medium arrays words}
 foreach word $argv {
     if {![regexp {^([a-z_]+)=(.*)$} $word -> key value]} { error "synth.tcl: $word is no key=value" }
     if {$key in {blackbox lib keep}} {
@@ -68,7 +68,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx1_* DFFHQx4* DFFLQx4* DFFASRHQNx
 
 foreach module [dict get $options blackbox] { read_rtl -blackbox $module }
 foreach dir $include { read_rtl -include $dir }
-read_rtl -top $top {*}$files
+# sign-off's reader names the bits of an unpacked register array by its
+# place in the whole array, so the top names them the same way to pair them
+read_rtl -arrays [dict get $options arrays] -top $top {*}$files
 
 # registers keep their names until the outline is frozen
 set_register_policy keep

@@ -44,15 +44,21 @@ $(BANK)/synth.v: $(BANK)/synth.stamp
 	$(PYTHON) $(ROOT)/scripts/cell_report.py $@ > $(BANK)/synth_cells.txt
 	cat $(BANK)/synth_cells.txt
 
-# the reset synchronizers' test bypass muxes stay separate cells
-TOP_KEEP := u_reset_core u_reset_fabric
+# The reset synchronizers' test bypass muxes stay separate cells. The top's
+# register arrays are named as sign-off's reader names them, so that its
+# register check pairs them.
+TOP_SYNTH_ARGS := blackbox=tmu_bank keep=u_reset_core keep=u_reset_fabric arrays=bits
 
-$(TOP)/synth.stamp: FORCE
-	$(call stamp,$@,$(call json_files,$(TOP_DESIGN)) $(TOP_DESIGN) tools/synth.tcl tools/tools.mk constraints/tmu.sdc build/tmu_bank/tmu_bank_slow.lib)
+$(TOP)/synth.args: FORCE
+	@mkdir -p $(TOP)
+	@echo '$(TOP_SYNTH_ARGS)' | cmp -s - $@ || echo '$(TOP_SYNTH_ARGS)' > $@
+
+$(TOP)/synth.stamp: $(TOP)/synth.args FORCE
+	$(call stamp,$@,$(call json_files,$(TOP_DESIGN)) $(TOP_DESIGN) tools/synth.tcl $(TOP)/synth.args constraints/tmu.sdc build/tmu_bank/tmu_bank_slow.lib)
 
 $(TOP)/synth.v: $(TOP)/synth.stamp $(BANK)/tmu_bank_slow.lib
 	cd $(ROOT) && $(GATESYN) tools/synth.tcl design=$(TOP_DESIGN) sdc=constraints/tmu.sdc out=$(TOP)/synth.run \
-		threads=$(THREADS) blackbox=tmu_bank $(foreach cell,$(TOP_KEEP),keep=$(cell)) $(foreach lib,$(TOP_MACRO_LIBS),lib=$(lib)) > $(TOP)/synth.log 2>&1 || (tail -20 $(TOP)/synth.log; false)
+		threads=$(THREADS) $(TOP_SYNTH_ARGS) $(foreach lib,$(TOP_MACRO_LIBS),lib=$(lib)) > $(TOP)/synth.log 2>&1 || (tail -20 $(TOP)/synth.log; false)
 	cp $(TOP)/synth.run/synth.v $@
 	$(PYTHON) $(ROOT)/scripts/cell_report.py $@ > $(TOP)/synth_cells.txt
 	cat $(TOP)/synth_cells.txt
@@ -270,3 +276,4 @@ equivalence-fault: eqcheck-bank-fault
 
 # the project's own simulations: reset from X, and a scan shift through every chain
 include $(ROOT)/tools/sims.mk
+include $(ROOT)/tools/flat.mk
