@@ -18,6 +18,8 @@ export MACRO_TYPICAL_LIBS = $(BANK_VIEWS)/tmu_bank_typical.lib $(MEMORY_LIBS)
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/tmu/outline.tcl
 export CHANNEL_MAX = 12
 export TOP_MAX_UTILIZATION = 0.50
+# outline frozen at the side that the derivation gave for the netlist of run top-route-1
+export TOP_SIDE = 214.38
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/tmu/macros.tcl
 export SEQUENCER_ROWS_UM = 12
 export POST_TAPCELL_TCL = $(FLOW_DIR)/tmu/gates.tcl

@@ -39,3 +39,21 @@ set queue_height [expr {[$master getHeight] / double($dbu)}]
 set y [expr {$top - $height - $::env(SEQUENCER_ROWS_UM) - $queue_height}]
 place_memory [lindex $queues 0] [expr {$centre - $halo - $queue_width}] $y [pins_facing $master left]
 place_memory [lindex $queues 1] [expr {$centre + $halo}] $y [pins_facing $master right]
+
+# The rows north and south of the banks reach the spine only over horizontal
+# tracks, and global routing overflowed where they meet it (run
+# top-route-2). The last 6 um of each strip beside the spine is kept free of
+# cells in global placement, so that those tracks serve the wires that cross.
+set keep_out 6.0
+set strips [list \
+    [list [expr {[dict get $g bank_width] - $keep_out}] [dict get $g spine_left]] \
+    [list [dict get $g spine_right] [expr {[dict get $g spine_right] + $keep_out}]]]
+foreach strip $strips {
+    lassign $strip x1 x2
+    foreach band [list [list 0 [dict get $g south]] [list [expr {[dict get $g north] + [dict get $g bank_height]}] $top]] {
+        lassign $band y1 y2
+        set blockage [odb::dbBlockage_create [ord::get_db_block] \
+            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+        $blockage setSoft
+    }
+}

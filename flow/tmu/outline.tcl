@@ -55,6 +55,16 @@ while 1 {
     set spine [expr {$spine + $step}]
 }
 
+# The frozen outline holds the side that the derivation gave. A netlist that
+# no longer fits it at the utilization stops the floorplan.
+if {[info exists ::env(TOP_SIDE)] && $::env(TOP_SIDE) ne ""} {
+    if {$::env(TOP_SIDE) < $side - 1e-6} {
+        utl::error FLW 905 [format "top outline: the frozen side of %.3f um is below the %.3f um that the netlist needs" $::env(TOP_SIDE) $side]
+    }
+    set side $::env(TOP_SIDE)
+    set free [expr {$side * $side - 4 * $bank_width * $bank_height - $memories}]
+}
+
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $side $side]
 set ::env(CORE_AREA) $::env(DIE_AREA)
 utl::info FLW 904 [format "top outline: bank %.3f x %.3f um, column %.3f um, spine %.3f um (least %.3f), die %.3f um square, cells %.1f um2, start utilization %.3f" \
