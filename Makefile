@@ -1,13 +1,14 @@
 include tools/tools.mk
 
 
-.PHONY: help cases model model-test bench bench-bank bench-top ci ci-bench place synth sims
+.PHONY: help cases model model-test bench bench-bank bench-top ci ci-bench place synth sims signoff
 
 help:
 	@echo "make ci          the checks that CI runs"
 	@echo "make bench       the testbench on the RTL at both levels, through sign-off"
 	@echo "make synth       synthesis of the bank and the top"
 	@echo "make place       both levels through placement, with pictures and floorplan checks"
+	@echo "make signoff     both levels to GDS, sign-off of each and the project's own checks"
 	@echo "make model       the protocol models (needs the rumur package)"
 	@echo "make model-test  the reference model's self-checks"
 	@echo "make cases       writes the testbench's input cases again"
@@ -52,9 +53,16 @@ ci: model-test ci-bench bank-place equivalence top-synth early
 figures-power:
 	signoff run signoff/tmu_bank.toml --only power -D window=load -j 4 --out build/signoff/power-load
 	signoff run signoff/tmu_bank.toml --only power -D window=idle -j 4 --out build/signoff/power-idle
+	signoff run signoff/tmu.toml --only power -D window=load -j 4 --out build/signoff/power-top-load
+	signoff run signoff/tmu.toml --only power -D window=idle -j 4 --out build/signoff/power-top-idle
 
+# idle power of each level's own cells, and of the whole unit: the top's cells
+# and four banks' (the top counts each bank as a block of fixed power)
 figures: figures-power
 	python3 scripts/idle_power.py build/signoff/power-load/report.json build/signoff/power-idle/report.json
+	python3 scripts/idle_power.py build/signoff/power-top-load/report.json build/signoff/power-top-idle/report.json
+	python3 scripts/idle_power.py build/signoff/power-top-load/report.json build/signoff/power-top-idle/report.json \
+		--with 4 build/signoff/power-load/report.json build/signoff/power-idle/report.json
 	python3 scripts/cell_report.py build/tmu_bank/synth.v --max-slvt 28
 	python3 scripts/cell_report.py build/tmu_bank/final.def --max-slvt 28
 	python3 scripts/check_floorplan.py tmu_bank build/tmu_bank --final
@@ -63,3 +71,36 @@ figures: figures-power
 		python3 scripts/cell_report.py build/tmu/final.def --max-slvt 28 && \
 		python3 scripts/check_floorplan.py tmu build/tmu --final; \
 	else echo "build/tmu/final.def is missing, so the top's routed figures are not measured"; fi
+
+# IR drop of each level against its share of the rail's limit, from the
+# levels' sign-off runs; the fault feeds the bank's run in as a top with a
+# share that it exceeds
+.PHONY: ir-share ir-share-fault own-checks signoff-bank signoff-top
+ir-share:
+	python3 scripts/ir_share.py build/signoff/tmu_bank/report.json build/signoff/tmu/report.json
+
+ir-share-fault:
+	! python3 scripts/ir_share.py build/signoff/tmu_bank/report.json build/signoff/tmu_bank/report.json --top-share 0.1
+
+# Sign-off of both levels from their routed layouts, the bank first, since
+# the top's levels check needs the bank's whole run on the same layout and
+# RTL. Then the project's own checks, each run even when one before it fails.
+SIGNOFF_JOBS ?= 4
+OWN_CHECKS = reset-x scan-shift figures flat-timing ir-share
+
+signoff-bank: bank-route
+	signoff run signoff/tmu_bank.toml -j $(SIGNOFF_JOBS) --out build/signoff/tmu_bank
+
+signoff-top: top-route signoff-bank
+	signoff run signoff/tmu.toml -j $(SIGNOFF_JOBS) --out build/signoff/tmu
+
+own-checks:
+	@status=0; for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
+	done; exit $$status
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

@@ -25,17 +25,28 @@ def main():
     parser.add_argument("load", help="report.json of the full-load window")
     parser.add_argument("idle", help="report.json of the idle window")
     parser.add_argument("--max-pct", type=float, default=15.0)
+    parser.add_argument("--with", dest="blocks", nargs=3, action="append", default=[],
+                        metavar=("COUNT", "LOAD", "IDLE"),
+                        help="add COUNT copies of a hardened block's cells, from its own two runs")
     args = parser.parse_args()
-    try:
-        load, load_ns, load_inputs = cell_power(args.load)
-        idle, idle_ns, idle_inputs = cell_power(args.idle)
-    except (OSError, ValueError, json.JSONDecodeError) as error:
-        print(f"FAIL: {error}")
-        sys.exit(1)
-    if load_inputs != idle_inputs:
-        changed = sorted(k for k in set(load_inputs) | set(idle_inputs) if load_inputs.get(k) != idle_inputs.get(k))
-        print(f"FAIL: the two runs read different inputs ({', '.join(changed[:4])})")
-        sys.exit(1)
+    pairs = [(1, args.load, args.idle)] + [(block[0], block[1], block[2]) for block in args.blocks]
+    load = idle = 0.0
+    for count, load_path, idle_path in pairs:
+        try:
+            count = int(count)
+            level_load, load_ns, load_inputs = cell_power(load_path)
+            level_idle, idle_ns, idle_inputs = cell_power(idle_path)
+        except (OSError, ValueError, json.JSONDecodeError) as error:
+            print(f"FAIL: {error}")
+            sys.exit(1)
+        if load_inputs != idle_inputs:
+            changed = sorted(k for k in set(load_inputs) | set(idle_inputs) if load_inputs.get(k) != idle_inputs.get(k))
+            print(f"FAIL: the two runs of {load_path} read different inputs ({', '.join(changed[:4])})")
+            sys.exit(1)
+        if count > 1 or len(pairs) > 1:
+            print(f"{count} x {load_path}: load {level_load:.4f} mW, idle {level_idle:.4f} mW")
+        load += count * level_load
+        idle += count * level_idle
     if load <= 0:
         print(f"FAIL: standard-cell power at full load is {load:.4f} mW")
         sys.exit(1)
