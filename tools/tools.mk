@@ -73,7 +73,8 @@ orfs = $(MAKE) --no-print-directory -C $(1)/orfs -f $(FLOW_HOME)/Makefile -f $(R
 	WORK_HOME=$(1)/orfs OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) FLOW_VARIANT=base
 results = $(1)/orfs/results/asap7/$(2)/base
 
-FLOW_FILES = flow/asap7.mk flow/scripts/*.tcl
+# the picture script draws results and is no input of the flow
+FLOW_FILES = flow/asap7.mk $(patsubst $(ROOT)/%,%,$(filter-out %/picture.tcl,$(wildcard $(ROOT)/flow/scripts/*.tcl)))
 
 # settings of the stages after placement, which placement doesn't read
 STAGE_SETTINGS = cts.mk route.mk
@@ -250,6 +251,20 @@ $(ROOT)/runs/tmu_placed.png: $(TOP)/placed.stamp
 	PICTURE_LEFS="$(PICTURE_BASE_LEFS) $(LEFS)/fakeram7_64x256.lef $(LEFS)/fakeregfile_128x64.lef $(ROUTED)/views/tmu_bank.lef" \
 	PICTURE_DEF=$(TOP)/placed.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) -no_init -threads $(THREADS) -exit $(ROOT)/flow/scripts/picture.tcl > $(TOP)/picture.log 2>&1
+
+# pictures of the routed levels
+.PHONY: pictures-routed
+pictures-routed: $(ROOT)/runs/tmu_bank_routed.png $(ROOT)/runs/tmu_routed.png
+
+$(ROOT)/runs/tmu_bank_routed.png: $(ROUTED)/final.done
+	PICTURE_LEFS="$(PICTURE_BASE_LEFS) $(LEFS)/fakeram_256x64.lef $(LEFS)/fakeram_32x46.lef" \
+	PICTURE_DEF=$(BANK)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -no_init -threads $(THREADS) -exit $(ROOT)/flow/scripts/picture.tcl > $(ROUTED)/picture.log 2>&1
+
+$(ROOT)/runs/tmu_routed.png: $(TOP_ROUTED)/final.done
+	PICTURE_LEFS="$(PICTURE_BASE_LEFS) $(LEFS)/fakeram7_64x256.lef $(LEFS)/fakeregfile_128x64.lef $(ROUTED)/views/tmu_bank.lef" \
+	PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$@ PICTURE_HIDE="M8 M9" QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -no_init -threads $(THREADS) -exit $(ROOT)/flow/scripts/picture.tcl > $(TOP_ROUTED)/picture.log 2>&1
 
 # floorplan and scan targets, held to the placed DEF
 check-bank: $(BANK)/placed.stamp
