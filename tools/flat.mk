@@ -6,10 +6,14 @@ PYTHON ?= python3
 FLAT_THREADS ?= 4
 
 FLAT_DIR ?= $(ROOT)/build/flat
-FLAT_TOP_NETLIST ?= $(ROOT)/build/tmu/final.v
-FLAT_TOP_SPEF ?= $(ROOT)/build/tmu/orfs/results/asap7/tmu/base/6_final.spef
-FLAT_BANK_NETLIST ?= $(ROOT)/build/tmu_bank/final.v
-FLAT_BANK_SPEF ?= $(ROOT)/build/tmu_bank/orfs/results/asap7/tmu_bank/base/6_final.spef
+# each level's netlist and its parasitics at each corner, as its last whole
+# sign-off run extracted them from the layout
+FLAT_TOP_RUN ?= $(ROOT)/build/signoff/tmu
+FLAT_BANK_RUN ?= $(ROOT)/build/signoff/tmu_bank
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_RUN)/layout/final.v
+FLAT_BANK_NETLIST ?= $(FLAT_BANK_RUN)/layout/final.v
+flat_top_spef = $(FLAT_TOP_RUN)/parasitics/$(call flat_tag,$(1)).spef
+flat_bank_spef = $(FLAT_BANK_RUN)/parasitics/$(call flat_tag,$(1)).spef
 FLAT_SDC ?= $(ROOT)/constraints/tmu.sdc
 FLAT_SCRIPT ?= $(ROOT)/tools/flat_timing.tcl
 FLAT_BANKS ?= u_bank0 u_bank1 u_bank2 u_bank3
@@ -40,7 +44,7 @@ FLAT_LEFS := $(FLAT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 # $(1) corner, $(2) mode, $(3) report, $(4) bank parasitics
 flat_session = FLAT_CORNER=$(1) SIGNOFF_MODE=$(2) FLAT_REPORT=$(3) FLAT_THREADS=$(FLAT_THREADS) \
 	FLAT_LIBS='$(call flat_libs,$(1))' FLAT_LEFS='$(FLAT_LEFS)' FLAT_BANKS='$(FLAT_BANKS)' \
-	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_top_spef,$(1)) \
 	FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) FLAT_BANK_SPEF=$(4) FLAT_SDC=$(FLAT_SDC) \
 	$(LAYPNR) -exit -no_init -threads $(FLAT_THREADS) $(FLAT_SCRIPT)
 
@@ -57,12 +61,12 @@ flat_judge = $(PYTHON) $(ROOT)/scripts/flat_summary.py $(1)/summary.txt --report
 # one corner and one mode a session; a session that fails leaves no report,
 # which the summary then fails on
 flat_run = rm -f $(FLAT_DIR)/$(1)_$(2).txt; \
-	$(call flat_session,$(1),$(2),$(FLAT_DIR)/$(1)_$(2).txt,$(FLAT_BANK_SPEF)) > $(FLAT_DIR)/$(1)_$(2).log 2>&1 \
+	$(call flat_session,$(1),$(2),$(FLAT_DIR)/$(1)_$(2).txt,$(call flat_bank_spef,$(1))) > $(FLAT_DIR)/$(1)_$(2).log 2>&1 \
 		|| { echo "$(1)_$(2) failed:"; tail -5 $(FLAT_DIR)/$(1)_$(2).log; };
 
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
-	@sha256sum $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_BANK_NETLIST) $(FLAT_BANK_SPEF) $(FLAT_SDC) $(FLAT_SCRIPT) \
+	@sha256sum $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) $(foreach corner,$(FLAT_CORNERS),$(call flat_top_spef,$(corner)) $(call flat_bank_spef,$(corner))) $(FLAT_SDC) $(FLAT_SCRIPT) \
 		> $(FLAT_DIR)/inputs.txt || { echo "an input of the flat timing is missing"; }
 	@$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(call flat_run,$(corner),$(mode))))
 	@$(call flat_summary,$(FLAT_DIR),$(FLAT_SESSIONS))
@@ -72,7 +76,9 @@ flat-timing:
 # The judge must fail on each bad input, for the reason given: a bank's
 # parasitics missing, a bank's parasitics with one net cut out, one negative
 # setup slack, and a skew and insertion beyond the budget. The last two edit
-# a good report of the slow corner.
+# a good report of the slow corner. The net cut out is the first that lies
+# inside the bank alone. A net on a bank port takes the top's parasitics
+# only, so a cut there goes unseen.
 FLAT_FAULT_DIR := $(FLAT_DIR)/fault
 
 flat_expect_fail = $(call flat_judge,$(1),slow_func) > $(1)/judge.txt 2>&1; \
@@ -87,13 +93,14 @@ flat-timing-fault:
 		> $(FLAT_FAULT_DIR)/spef/slow_func.log 2>&1 && { echo "the session ran without the bank's parasitics"; exit 1; } || true
 	@$(call flat_summary,$(FLAT_FAULT_DIR)/spef,slow_func)
 	@$(call flat_expect_fail,$(FLAT_FAULT_DIR)/spef,slow_func missing)
-	@awk '/^\*D_NET/ && !done { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0; done = 1 }' \
-		$(FLAT_BANK_SPEF) > $(FLAT_FAULT_DIR)/net/bank.spef
+	@awk 'function flush() { if (!done && block !~ /\n\*P /) done = 1; else printf "%s", block; block = ""; held = 0 } \
+		/^\*D_NET/ { held = 1 } held { block = block $$0 "\n"; if (/^\*END/) flush(); next } { print }' \
+		$(call flat_bank_spef,slow) > $(FLAT_FAULT_DIR)/net/bank.spef
 	@$(call flat_session,slow,func,$(FLAT_FAULT_DIR)/net/slow_func.txt,$(FLAT_FAULT_DIR)/net/bank.spef) \
 		> $(FLAT_FAULT_DIR)/net/slow_func.log 2>&1 || { tail -5 $(FLAT_FAULT_DIR)/net/slow_func.log; exit 1; }
 	@$(call flat_summary,$(FLAT_FAULT_DIR)/net,slow_func)
 	@$(call flat_expect_fail,$(FLAT_FAULT_DIR)/net,loaded drivers have no parasitics)
-	@$(call flat_session,slow,func,$(FLAT_FAULT_DIR)/good.txt,$(FLAT_BANK_SPEF)) \
+	@$(call flat_session,slow,func,$(FLAT_FAULT_DIR)/good.txt,$(call flat_bank_spef,slow)) \
 		> $(FLAT_FAULT_DIR)/good.log 2>&1 || { tail -5 $(FLAT_FAULT_DIR)/good.log; exit 1; }
 	@sed '1s/setup_wns_ps=[^ ]*/setup_wns_ps=-1.0/; 1s/setup_failing=[^ ]*/setup_failing=1/' \
 		$(FLAT_FAULT_DIR)/good.txt > $(FLAT_FAULT_DIR)/slack/slow_func.txt
