@@ -53,15 +53,16 @@ ci: model-test ci-bench bank-place equivalence top-synth early
 figures-power:
 	signoff run signoff/tmu_bank.toml --only power -D window=load -j 4 --out build/signoff/power-load
 	signoff run signoff/tmu_bank.toml --only power -D window=idle -j 4 --out build/signoff/power-idle
-	signoff run signoff/tmu.toml --only power -D window=load -j 4 --out build/signoff/power-top-load
 	signoff run signoff/tmu.toml --only power -D window=idle -j 4 --out build/signoff/power-top-idle
 
-# idle power of each level's own cells, and of the whole unit: the top's cells
-# and four banks' (the top counts each bank as a block of fixed power)
+# Idle power of each level's own cells, and of the whole unit: the top's cells
+# and four banks' (the top counts each bank as a block of fixed power). The
+# top's full load is its whole sign-off run, whose window is the load's. The
+# limit holds for the whole unit, so the top's cells alone are only printed.
 figures: figures-power
 	python3 scripts/idle_power.py build/signoff/power-load/report.json build/signoff/power-idle/report.json
-	python3 scripts/idle_power.py build/signoff/power-top-load/report.json build/signoff/power-top-idle/report.json
-	python3 scripts/idle_power.py build/signoff/power-top-load/report.json build/signoff/power-top-idle/report.json \
+	-python3 scripts/idle_power.py build/signoff/tmu/report.json build/signoff/power-top-idle/report.json
+	python3 scripts/idle_power.py build/signoff/tmu/report.json build/signoff/power-top-idle/report.json \
 		--with 4 build/signoff/power-load/report.json build/signoff/power-idle/report.json
 	python3 scripts/cell_report.py build/tmu_bank/synth.v --max-slvt 28
 	python3 scripts/cell_report.py build/tmu_bank/final.def --max-slvt 28

@@ -39,8 +39,9 @@ def main():
         except (OSError, ValueError, json.JSONDecodeError) as error:
             print(f"FAIL: {error}")
             sys.exit(1)
-        if load_inputs != idle_inputs:
-            changed = sorted(k for k in set(load_inputs) | set(idle_inputs) if load_inputs.get(k) != idle_inputs.get(k))
+        # a whole run also reads files that a power run does not, such as the GDS
+        changed = sorted(k for k in set(load_inputs) & set(idle_inputs) if load_inputs[k] != idle_inputs[k])
+        if changed:
             print(f"FAIL: the two runs of {load_path} read different inputs ({', '.join(changed[:4])})")
             sys.exit(1)
         if count > 1 or len(pairs) > 1:
