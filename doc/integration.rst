@@ -57,14 +57,23 @@ between the bank rows (sizes in the plan's "Floorplan" section). The top
 routes signals on M1 to M7, and M8 and M9 carry the power mesh. The bank
 routes on M1 to M6, with its supply pins on M6.
 
+The die is 214.38 x 214.38 um and each bank 60.912 x 87.48 um. The static IR
+drop figures assume that the chip feeds the TMU from bumps on the M9 straps:
+a 40 um grid for each rail, VSS shifted by 20 um in x and y from VDD, the
+first VDD bump at (17.19, 17.19) um from the die's lower left corner, with a
+16 um pad. A sparser feed raises the drop at the top's share, which is 2% of
+the 3% a rail.
+
 State of delivery
 -----------------
 
 The bank is routed to GDS and signed off, with its routed abstract and its
 slow, typical and fast timing views, each written in a session of its own
 without the clock port's driving cell (`make bank-route`). The top is routed
-to GDS on those views (`make top-route`) and meets setup and hold at every
-corner, but it is not signed off: its size, its static IR drop and the
-register comparison of its netlist with the RTL are open, as listed in
-`signoff/pending` and in the README. Flat timing across both levels, the
-flat clock skew and the ECO onto the kit update are not done yet.
+to GDS on those views (`make top-route`). Its whole sign-off run is open only
+on its size, and flat timing over both levels meets setup and hold at every
+corner and mode, with 55 ps of core clock skew. The unit's idle power is
+26.5% of full load against 15%, because the top's own clock network and
+registers keep switching with no request. Both misses are listed in
+`signoff/pending` and in the README. The ECO onto the kit update is not done
+yet.

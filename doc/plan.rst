@@ -440,16 +440,38 @@ The two bank rows and the channel between them are 2 x 87.48 + 11.88 =
 186.84 um tall. A square die of that height would leave a spine of about
 65 um, which the top's cells would fill past 100%. The spine is therefore
 widened until the top's starting utilization is 50%. With the netlist of
-synthesis run synth-2 that gives a die of 213.84 um square with a spine of
-92.02 um. The banks are centred on the channel, which leaves 13.5 um of top
-logic north and south of them. The
-copies are placed R0 (u_bank0, north west), MY (u_bank1, north east), MX
+run top-route-1 that gives a die of 214.38 um square (45,958.8 um2) with a
+spine of 92.556 um, and the outline is frozen at that side: a netlist that
+no longer fits it at 50% stops the floorplan. The banks are centred on the
+channel, which leaves 13.77 um of top logic north and south of them. The last
+6 um of each of these strips beside the spine is kept free of cells in
+global placement, because the strips reach the spine only over horizontal
+tracks, which overflowed there. The copies are placed R0 (u_bank0, north west), MY (u_bank1, north east), MX
 (u_bank2, south west) and R180 (u_bank3, south east), on whole row pairs.
 
 In the spine the descriptor macro is at the north end and the two tap-queue
 macros 12 um below it. Shader pins are on the north edge, memory and test pins
 on the south edge, and AHB pins at the east end of the channel. Each bank's
 clock gate is fixed about 3 um from the bank's clock pin.
+
+Power grid
+~~~~~~~~~~
+
+Both levels have M1 and M2 rails, M5 stripes (0.12 um every 5.4 um) and M6
+stripes (0.288 um every 5.4 um). The bank's supply pins are its M6 stripes.
+The top adds M7 straps of 0.544 um every 5.4 um, which join the banks' M6
+pins, and M8 and M9 straps of 1.7 um every 5.4 um. M8 and M9 carry no signal,
+so each strap pair fills the pitch: wide metal on a long parallel run needs
+1.0 um of spacing, and a strap of 1.805 um or wider would need two cuts to
+every via from below. Every memory gets M5 stripes of its own every 1.35 um,
+tied to M6, because the core's pitch leaves a narrow macro one or two
+stripes of each supply.
+
+The supply is taken from bumps over M9, on a 40 um grid for each rail with
+the VSS grid shifted by 20 um in x and y, the first VDD bump at (17.19,
+17.19) um, and a 16 um pad each (25 bumps a rail). Static IR drop is 3% a
+rail, shared out as 1% inside a bank and 2% at the top, since the drops
+add.
 
 The bank's ports are budgeted at 150 ps in and out: the top register's
 clock-to-output (about 50 ps), 60 um of wire with one buffer (about 40 ps) and
