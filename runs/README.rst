@@ -194,7 +194,7 @@ clocks and placement parasitics, so they are estimates.
      - +0.012
      - 84
      - 0
-     - 45,728 (die)
+     - 45,959 (die)
      - `top-route-1 <top_route.rst>`_
    * - route-4
      - 18287e1
@@ -207,3 +207,47 @@ clocks and placement parasitics, so they are estimates.
      - 0
      - 5,328 (die)
      - `route-4 <route-4.rst>`_
+   * - top-route-2
+     - fd90618
+     - tmu
+     - GDS, stage reports
+     - +0.065 (router)
+     - 0
+     - -0.010 (router)
+     - 24
+     - 0
+     - 45,959 (die)
+     - `top-route-2 <top-route-3.rst>`_
+   * - top-route-3
+     - 02abb53
+     - tmu
+     - GDS, sign-off of timing, IR, registers
+     - +0.018
+     - 0
+     - +0.010
+     - 4
+     - 0
+     - 45,959 (die)
+     - `top-route-3 <top-route-3.rst>`_
+   * - flat-2
+     - 7fe0c0c
+     - both
+     - flat timing of the routed levels
+     - +0.018
+     - 0
+     - +0.010
+     - \-
+     - \-
+     - \-
+     - `flat-2 <top-route-3.rst>`_
+   * - top-signoff-1
+     - 7fe0c0c
+     - tmu
+     - GDS, SIGNOFF OPEN (size)
+     - +0.018
+     - 0
+     - +0.010
+     - 4
+     - 0
+     - 45,959 (die)
+     - `top-signoff-1 <top-signoff-1.rst>`_

@@ -1,4 +1,29 @@
 name,figure,value
+tmu,aniso_rate,0.993164
+tmu,bench_aniso_cycles,1017
+tmu,bench_bilinear_cycles,1024
+tmu,bench_five_texture_cycles,1024
+tmu,bench_idle_end_ns,15804
+tmu,bench_idle_start_ns,14805
+tmu,bench_load_end_ns,5367
+tmu,bench_load_start_ns,4345
+tmu,bench_texels_per_bank,4
+tmu,bench_trilinear_cycles,1023
+tmu,bilinear_rate,1
+tmu,cell_area_um2,14533.1
+tmu,core_area_um2,45958.8
+tmu,die_area_um2,45958.8
+tmu,excepted_endpoints,1446
+tmu,exceptions,10
+tmu,hold_slack_ns,0.010265
+tmu,max_delays_ns,1
+tmu,period_ns,1
+tmu,power_mw,173.633
+tmu,setup_slack_ns,0.0181
+tmu,synth_cells,77348
+tmu,timed_endpoints,63813
+tmu,trilinear_rate,0.999023
+tmu,wire_length_um,648213
 tmu_bank,bench_aniso_cycles,1017
 tmu_bank,bench_bilinear_cycles,1024
 tmu_bank,bench_five_texture_cycles,1024
