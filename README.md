@@ -10,9 +10,10 @@ RGBA FP16 colors. Misses go out on a 40-bit request port and are filled over a
 
 It is built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C) as a top level, `tmu`,
 and a bank partition, `tmu_bank`, hardened once and placed four times. The bank
-is routed and signed off (SIGNOFF PASS). **The top is not signed off**: it is
-routed to GDS and meets timing at every corner, and its misses (size, IR drop,
-register equivalence) are listed in `signoff/pending`.
+is routed and signed off (SIGNOFF PASS). **The top is not signed off**: its
+whole sign-off run is SIGNOFF OPEN, with every check passed but its size, and
+the unit's idle power misses its limit. Both misses are listed in
+`signoff/pending`.
 
 ![The routed top level: four banks around the spine](runs/tmu_routed.png)
 
@@ -24,9 +25,10 @@ at. Placement figures use ideal clocks and are estimates.
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
 | sign-off, bank | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | route-4 at 18287e1 (route-3 at c137850 before it) |
-| sign-off, top | SIGNOFF PASS | not signed off: routed to GDS; timing passes, misses in signoff/pending | top-route-1 at 70b0eea |
+| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, size open | top-signoff-1 at 7fe0c0c |
 | core clock at SS, bank | 1.0 ns, no negative slack | setup +27.2 ps (SS), hold +12.1 ps (FF), routed and extracted | route-3 at c137850 |
-| core clock at SS, top | 1.0 ns, no negative slack | setup +19.7 ps (SS), hold +12.5 ps (FF), routed and extracted | top-route-1 at 70b0eea |
+| core clock at SS, top | 1.0 ns, no negative slack | setup +18.1 ps (SS), hold +10.3 ps (FF), routed and extracted | top-signoff-1 at 7fe0c0c |
+| flat timing, both levels | no negative slack, every corner and mode | setup +18.0 ps (SS func), hold +10.2 ps (FF shift) | flat-2 at 7fe0c0c |
 | bilinear rate | 1 quad a cycle | 1024 cycles for 1024 quads | route-3 at c137850 (bench) |
 | trilinear rate | 1 quad in 2 cycles | 1023 cycles for 512 quads (ideal 1023) | route-3 at c137850 (bench) |
 | anisotropic rate | 2N cycles for N:1 | 1017 cycles for 128 quads at 4:1 (ideal 1017) | route-3 at c137850 (bench) |
@@ -35,16 +37,17 @@ at. Placement figures use ideal clocks and are estimates.
 | hit latency | at most 10 cycles | 10 by the pipeline's registers; the bank's 7 cycles held by an assertion in every bench run | plan, "Hit latency" |
 | bank starting utilization | 54% | 54% by the outline script | place-1 at 5e1f96d |
 | channels between partitions | at most 12 um | 11.88 um | place-4 at fe5f5e4 |
-| SLVT share | at most 28% at every level | 6.0% (bank, routed), 10.6% (top, synthesized) | route-3 at c137850, synth-2 at 1dd337e |
-| cells the kit update bans | near 5% before the ECO, none after | 0 at both levels | route-3 at c137850, synth-2 at 1dd337e |
+| SLVT share | at most 28% at every level | 6.0% (bank, routed), 9.7% (top, routed) | route-3 at c137850, top-route-3 at 02abb53 |
+| cells the kit update bans | near 5% before the ECO, none after | 0 at both levels | route-3 at c137850, top-route-3 at 02abb53 |
 | bank cells | about 22,000 | 14,802 (16,291 placed) | route-3 at c137850 |
-| top cells | about 20,000 (60,000 allowed) | 76,377: **missed**, see signoff/pending | synth-2 at 1dd337e |
+| top cells | about 20,000 (60,000 allowed) | 77,140: **missed**, see signoff/pending | top-signoff-1 at 7fe0c0c |
 | clock inside the bank | about 250 ps of the 595 ps insertion | 130 ps latency, 18.8 ps skew at SS | route-3 at c137850 |
-| core skew, insertion delay | 100 ps, 595 ps, flat | top's own registers: 25.5 ps skew, 271 ps latency at SS; flat across the levels not measured | top-route-1 at 70b0eea |
-| static IR drop | 3% a rail: bank 1%, top 2% | bank 0.63% (4.4 mV, load window); top 9.9% (69 mV at the tap queue): **missed** | route-4 at 18287e1, top-route-1 at 70b0eea |
-| idle power | at most 15% of full load | bank 0.2% (its clock gated at the top); top not measured | figures-1 at the route-3 layout |
-| coverage of the RTL | 90% of lines and branches | 98.5% of lines, 97.6% of branches (top bench) | cov-1 at 5dbccad |
+| core skew, insertion delay | 100 ps, 595 ps, flat | flat over 21,518 sinks of both levels at SS: 55.2 ps skew, 251 to 308 ps insertion (top's own registers: 38.7 ps, 259 ps) | flat-2, top-signoff-1 at 7fe0c0c |
+| static IR drop | 3% a rail: bank 1%, top 2% | VDD: bank 0.63%, top 1.18%, sum 1.81%; VSS: 0.42%, 0.93%, sum 1.35% (bumps as in the plan's "Power grid") | route-4 at 18287e1, top-signoff-1 at 7fe0c0c |
+| idle power | at most 15% of full load | whole unit 26.5%: **missed** (top's cells 46%, bank 0.2%), see signoff/pending | top-signoff-1 at 7fe0c0c, figures-1 |
+| coverage of the RTL | 90% of lines and branches | 98.5% of lines, 97.6% of branches (top bench) | top-signoff-1 at 7fe0c0c |
 | scan | full scan, every chain shifts | 1,726 flops (bank), 21,633 (top, one chain) shift | place-4 at fe5f5e4 (scan shift simulation) |
+| outline | frozen at RTL freeze | die 214.38 x 214.38 um (45,958.8 um2); bank 60.912 x 87.48 um (5,328.6 um2) | top-route-3 at 02abb53 |
 | ECO: banned cells, kept instances | none, at least 85% | not started | |
 
 ## Layout
@@ -90,4 +93,21 @@ checks of both levels and the floorplan check. Other targets:
     make model      the protocol models (needs the Debian package rumur)
     make cases      writes the testbench's input cases again
 
+    make signoff    both levels to GDS, sign-off of the bank and then the top,
+                    and the project's own checks: reset from X, scan shift,
+                    idle power, cell counts, floorplan, flat timing and IR drop
+                    against each level's share
+
+Flat timing and the IR shares read the levels' whole sign-off runs. `make
+signoff` runs outside CI. It takes a few hours, most of it in sign-off: the
+bank's whole run took about 30 minutes here and the top's about 60.
+
 `build/` holds every result and is never committed.
+
+## RTL freeze
+
+The RTL is frozen at commit 21688e7 (the files named in `design.json` and
+`designs/tmu_bank.json`), with the outline above. A later RTL change needs a
+reason from a report, a review or a failing test. The first such reason is
+already known: the idle power miss of run top-signoff-1 calls for enables on
+the top's pipeline registers and a gate on its front and core clock.
