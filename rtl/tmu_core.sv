@@ -260,8 +260,10 @@ module tmu_core
   // hit latency: a part leaves the scheduler's register at edge 0 and comes
   // back from its bank at edge 7, so the accumulator input register takes it
   // at edge 8, the part sum at edge 9 and the accumulate at edge 10
+  // The synchronized reset is unknown for its first edges in a four-state
+  // start, so only a known high reset enables the check.
   for (genvar b = 0; b < 4; b++) begin : g_latency
-    assert property (@(posedge clk) disable iff (!rst_n) ret_valid[b] == $past(tap_valid[b], BANK_LATENCY));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ret_valid[b] == $past(tap_valid[b], BANK_LATENCY));
   end
 
 endmodule

@@ -251,3 +251,14 @@ clocks and placement parasitics, so they are estimates.
      - 0
      - 45,959 (die)
      - `top-signoff-1 <top-signoff-1.rst>`_
+   * - sims-3
+     - 34afcac
+     - both
+     - reset from X, scan shift
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `sims-3 <sims-3.rst>`_

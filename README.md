@@ -108,6 +108,8 @@ bank's whole run took about 30 minutes here and the top's about 60.
 
 The RTL is frozen at commit 21688e7 (the files named in `design.json` and
 `designs/tmu_bank.json`), with the outline above. A later RTL change needs a
-reason from a report, a review or a failing test. The first such reason is
+reason from a report, a review or a failing test. One change followed: the
+hit-latency assertion in the core now waits for a known reset, because the
+reset-from-X simulation failed on it (run sims-3). It changes no logic. The first such reason is
 already known: the idle power miss of run top-signoff-1 calls for enables on
 the top's pipeline registers and a gate on its front and core clock.
