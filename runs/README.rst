@@ -262,3 +262,14 @@ clocks and placement parasitics, so they are estimates.
      - \-
      - \-
      - `sims-3 <sims-3.rst>`_
+   * - bank-signoff-2
+     - e4be4ca
+     - tmu_bank
+     - GDS, SIGNOFF PASS
+     - +0.027
+     - 0
+     - +0.012
+     - 0
+     - 0
+     - 5,328 (die)
+     - `bank-signoff-2 <bank-signoff-2.rst>`_

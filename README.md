@@ -24,7 +24,7 @@ at. Placement figures use ideal clocks and are estimates.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| sign-off, bank | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | route-4 at 18287e1 (route-3 at c137850 before it) |
+| sign-off, bank | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | bank-signoff-2 at e4be4ca (route-4 at 18287e1 before it) |
 | sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, size open | top-signoff-1 at 7fe0c0c |
 | core clock at SS, bank | 1.0 ns, no negative slack | setup +27.2 ps (SS), hold +12.1 ps (FF), routed and extracted | route-3 at c137850 |
 | core clock at SS, top | 1.0 ns, no negative slack | setup +18.1 ps (SS), hold +10.3 ps (FF), routed and extracted | top-signoff-1 at 7fe0c0c |
