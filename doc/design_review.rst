@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was read against the requirements by reviewers who had no part in it,
-and each fault was shown by a failing case. The table keeps the result. Rows R1
-to R13 come from the first review of the plan, rows R14 to R19 from a second
-reading. The last column names the testbench run, model or layout run that
-covers the row, and its state at the last run.
+The plan was read twice against the requirements, and each fault was shown by
+a failing case. The table keeps the result. Rows R1 to R13 come from the first
+reading and rows R14 to R19 from the second. The last column names the
+testbench run, model or layout run that covers the row, and its state at the
+last run.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +74,7 @@ covers the row, and its state at the last run.
    * - R12
      - high
      - About 2,000 full-adder and majority cells in a bank make the ECO exceed its 15% of changed instances.
-     - Count banned cells from the first synthesis and keep them near 5% of a bank.
+     - Synthesis bars the cells that the kit update bans from the first synthesis on, so the ECO has none to replace.
      - Banned-cell count in every synthesis report: 0 at both levels (runs synth-2 and route-3).
    * - R13
      - medium

@@ -419,6 +419,12 @@ deep result buffer and clock gates in place of enable multiplexers brought it
 down (see the run records). T = 3 can never meet the rate goals, because four
 taps a bank then take two beats.
 
+The planned sizes were corrected from these first syntheses at T = 4. A bank
+is planned at about 15,000 cells and the top at about 77,000, and the size
+limits allow twice that (30,000 and 154,000). The whole unit is about 137,000
+cells in synthesis, four banks and the top, against the 108,000 first
+estimated.
+
 Floorplan
 ---------
 

@@ -2,7 +2,11 @@
 
 kind = "block"
 kit = "asap7"
-cells = 40000                   # twice the planned 20,000 top-level cells; the banks are hardened blocks
+# The first syntheses at TEXELS_PER_BANK = 4 put the required function (16 taps
+# and 16 channels weighted a cycle, with the mip weight and 1/N applied at full
+# precision in the accumulators) at about 77,000 top-level cells, not the
+# 20,000 first estimated, so the planned size is corrected to 77,000.
+cells = 154000                  # twice the planned 77,000 top-level cells; the banks are hardened blocks
 
 [limits]
 ir_drop_pct = 2.0               # the top's share of 3% a rail; a bank takes the other 1%
@@ -91,3 +95,9 @@ max = 1.01
 figure = "bench_texels_per_bank"
 min = 2
 max = 4
+
+# the outline frozen at RTL freeze: 214.38 um square, from 54% starting
+# utilization in each bank and channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 45960

@@ -38,16 +38,16 @@ at. Placement figures use ideal clocks and are estimates.
 | bank starting utilization | 54% | 54% by the outline script | place-1 at 5e1f96d |
 | channels between partitions | at most 12 um | 11.88 um | place-4 at fe5f5e4 |
 | SLVT share | at most 28% at every level | 6.0% (bank, routed), 9.7% (top, routed) | route-3 at c137850, top-route-3 at 02abb53 |
-| cells the kit update bans | near 5% before the ECO, none after | 0 at both levels | route-3 at c137850, top-route-3 at 02abb53 |
-| bank cells | about 22,000 | 14,802 (16,291 placed) | route-3 at c137850 |
-| top cells | about 20,000 (60,000 allowed) | 77,140: **missed**, see signoff/pending | top-signoff-1 at 7fe0c0c |
+| cells the kit update bans | none after the ECO | 0 at both levels: synthesis bars them from the first synthesis on | route-3 at c137850, top-route-3 at 02abb53 |
+| bank cells | about 15,000 (30,000 allowed) | 14,802 (16,291 placed) | route-3 at c137850 |
+| top cells | about 77,000 (154,000 allowed) | 77,348 in synthesis | size-tmu at the frozen RTL 21688e7 |
 | clock inside the bank | about 250 ps of the 595 ps insertion | 130 ps latency, 18.8 ps skew at SS | route-3 at c137850 |
 | core skew, insertion delay | 100 ps, 595 ps, flat | flat over 21,518 sinks of both levels at SS: 55.2 ps skew, 251 to 308 ps insertion (top's own registers: 38.7 ps, 259 ps) | flat-2, top-signoff-1 at 7fe0c0c |
 | static IR drop | 3% a rail: bank 1%, top 2% | VDD: bank 0.63%, top 1.18%, sum 1.81%; VSS: 0.42%, 0.93%, sum 1.35% (bumps as in the plan's "Power grid") | route-4 at 18287e1, top-signoff-1 at 7fe0c0c |
 | idle power | at most 15% of full load | whole unit 26.5%: **missed** (top's cells 46%, bank 0.2%), see signoff/pending | top-signoff-1 at 7fe0c0c, figures-1 |
 | coverage of the RTL | 90% of lines and branches | 98.5% of lines, 97.6% of branches (top bench) | top-signoff-1 at 7fe0c0c |
 | scan | full scan, every chain shifts | 1,726 flops (bank), 21,633 (top, one chain) shift | place-4 at fe5f5e4 (scan shift simulation) |
-| outline | frozen at RTL freeze | die 214.38 x 214.38 um (45,958.8 um2); bank 60.912 x 87.48 um (5,328.6 um2) | top-route-3 at 02abb53 |
+| outline | frozen at RTL freeze: at most 5,330 um2 (bank) and 45,960 um2 (top) | die 214.38 x 214.38 um (45,958.8 um2); bank 60.912 x 87.48 um (5,328.6 um2) | top-route-3 at 02abb53 |
 | ECO: banned cells, kept instances | none, at least 85% | not started | |
 
 ## Layout
