@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/kit.mk
 
 
 .PHONY: help cases model model-test bench bench-bank bench-top ci ci-bench place synth sims signoff
