@@ -15,7 +15,11 @@ switch $::env(STAGE_PARASITICS) {
         estimate_parasitics -placement
     }
     global_routing { estimate_parasitics -global_routing }
-    extracted { extract_parasitics -ext_model_file $::env(RCX_RULES) }
+    extracted {
+        extract_parasitics -ext_model_file $::env(RCX_RULES)
+        write_spef $::env(REPORT_OUT).spef
+        read_spef $::env(REPORT_OUT).spef
+    }
 }
 
 set out $::env(REPORT_OUT)

@@ -9,11 +9,15 @@ set ::clock_tree_built 1
 read_sdc $::env(TMU_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+set out $::env(VIEW_DIR)
+
+# the timer sees extracted wires only once they are read back as SPEF
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out/$::env(DESIGN_NAME)_$::env(VIEW_CORNER).spef
+read_spef $out/$::env(DESIGN_NAME)_$::env(VIEW_CORNER).spef
 
 # write_timing_model counts source latency into the model
 set_clock_latency -source 0 [all_clocks]
-set out $::env(VIEW_DIR)
 write_timing_model -library_name $::env(DESIGN_NAME)_$::env(VIEW_CORNER) $out/$::env(DESIGN_NAME)_$::env(VIEW_CORNER).lib
 if {$::env(VIEW_CORNER) eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN_NAME).lef
