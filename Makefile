@@ -106,3 +106,40 @@ signoff:
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# Hand-off views of the frozen and ECO builds in build/handoff/, with each
+# file's size and checksum in its MANIFEST.txt and a copy in runs/.
+# HANDOFF_BUILDS=frozen leaves out the ECO build.
+HANDOFF_BUILDS ?= frozen eco
+.PHONY: handoff handoff-fault
+handoff:
+	python3 scripts/handoff.py --builds "$(HANDOFF_BUILDS)" --out build/handoff --copy runs/handoff-manifest.txt
+
+# The fault hands the script an ECO build made of frozen files. With no top,
+# it must name the missing files. Then the bank gets the top's DEF, the
+# unstitched netlist and the placement's views, and the top's run a failed
+# verdict, a left-out check and the bank's SDC and SPEF at SS.
+HANDOFF_FAULT := build/handoff-fault
+HANDOFF_FAULT_ROOT := $(HANDOFF_FAULT)/root
+handoff-fault:
+	rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT_ROOT)/signoff $(HANDOFF_FAULT_ROOT)/eco/tmu_bank $(HANDOFF_FAULT_ROOT)/eco/tmu
+	for path in tmu tmu_bank signoff/tmu signoff/tmu_bank; do ln -s $(CURDIR)/build/$$path $(HANDOFF_FAULT_ROOT)/$$path; done
+	ln -s $(CURDIR)/build/signoff/tmu_bank $(HANDOFF_FAULT_ROOT)/signoff/tmu_bank_eco
+	cd $(HANDOFF_FAULT_ROOT)/eco/tmu_bank && ln -s $(CURDIR)/build/tmu_bank/route/final.odb final.odb && \
+		ln -s $(CURDIR)/build/tmu/final.def final.def && ln -s $(CURDIR)/build/tmu_bank/synth.v final.v && \
+		ln -s $(CURDIR)/build/tmu_bank/final.gds final.gds && ln -s $(CURDIR)/build/tmu_bank views
+	! python3 scripts/handoff.py --root $(HANDOFF_FAULT_ROOT) --out $(HANDOFF_FAULT)/out > $(HANDOFF_FAULT)/missing.log
+	grep -F 'eco tmu: $(HANDOFF_FAULT_ROOT)/eco/tmu/final.def' $(HANDOFF_FAULT)/missing.log
+	cd $(HANDOFF_FAULT_ROOT)/eco/tmu && ln -s $(CURDIR)/build/tmu/route/final.odb final.odb && \
+		for name in final.def final.v final.gds; do ln -s $(CURDIR)/build/tmu/$$name $$name; done
+	cp -rs $(CURDIR)/build/signoff/tmu $(HANDOFF_FAULT_ROOT)/signoff/tmu_eco && cd $(HANDOFF_FAULT_ROOT)/signoff/tmu_eco && \
+		rm report.json timing/func/SS/effective.sdc parasitics/SS.spef && \
+		ln -s $(CURDIR)/build/signoff/tmu_bank/timing/func/SS/effective.sdc timing/func/SS/effective.sdc && \
+		ln -s $(CURDIR)/build/signoff/tmu_bank/parasitics/SS.spef parasitics/SS.spef && \
+		python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d.update(verdict="FAIL", not_run=["ir"]); \
+			json.dump(d, open("report.json", "w"))' $(CURDIR)/build/signoff/tmu/report.json
+	! python3 scripts/handoff.py --root $(HANDOFF_FAULT_ROOT) --out $(HANDOFF_FAULT)/out > $(HANDOFF_FAULT)/wrong.log
+	for text in 'tmu_bank/final.def is not the file' 'final.v has 0 scan flops' 'did not read the bank.s .*/tmu_bank_slow.lib' \
+		'verdict is FAIL' 'left out ir' 'func/SS/effective.sdc is not written for tmu' 'SS.spef is not extracted from tmu'; do \
+		grep "$$text" $(HANDOFF_FAULT)/wrong.log || { echo "the hand-off missed: $$text"; exit 1; }; done
+	test ! -e $(HANDOFF_FAULT)/out/MANIFEST.txt

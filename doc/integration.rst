@@ -2,78 +2,329 @@ Integration notes
 =================
 
 The TMU is delivered as the top level `tmu` with four copies of the hardened
-bank `tmu_bank` inside it. This note gives what a chip integrator needs beyond
-the ports and registers of the TMU interface.
+bank `tmu_bank` inside it, in two builds. The frozen build is the layout that
+was signed off on the current kit. The ECO build is the same layout moved onto
+the kit update by an ECO. This note gives what a chip integrator needs beyond
+the ports and registers of the TMU interface. Each figure names the run that
+made it (see the run records).
+
+Clocks
+------
+
+===========  =======  ==========  ==========  ==============================================
+clock        pin      func        shift       notes
+===========  =======  ==========  ==========  ==============================================
+`clk`        north    1.0 ns      10 ns       core and banks, each bank's clock gated at the top
+`hclk`       east     2.5 ns      10 ns       AHB slave only, asynchronous to `clk` in func
+===========  =======  ==========  ==========  ==============================================
+
+Setup uncertainty is 30 ps on `clk` and 80 ps on `hclk`, and hold uncertainty
+is 8 ps on both. The clock trees are built inside the TMU, so both clocks are
+propagated. Over the 21,518 sinks of both levels the core clock's insertion
+delay at SS is 251 to 308 ps with 55.2 ps of skew (run flat-2). The banks'
+registers arrive about 29 ps after the top's, because the bank's timing view
+gives the top's tree less delay inside the bank than the routed bank takes. In
+func mode every path between `clk` and `hclk` ends in a two-stage synchronizer
+or in data that a synchronized handshake holds steady, and is bounded to 1.0
+ns.
+
+Resets
+------
+
+============  ==========================================  ==============================================
+reset         minimum length                              effect
+============  ==========================================  ==============================================
+`rst_n`       64 `clk` cycles and 8 `hclk` cycles         clears the core, the banks, the valid bits, the fill buffer, credits, counters and the core bases
+`hresetn`     8 `hclk` cycles and 16 `clk` cycles         clears the AHB slave and the shadow bases, not the core
+============  ==========================================  ==============================================
+
+Both resets are active low, asserted asynchronously and released in any cycle
+of either clock. Both clocks must run while either reset is asserted. Each
+reset reaches only its own two-stage synchronizer, and each synchronized reset
+is synchronized again into the other domain. The outputs therefore follow a
+reset two edges late. From the third rising edge of `clk` after `rst_n` falls,
+`shd_req_ready`, `shd_rsp_valid`, `mem_req_valid` and `mem_fill_credit` are low
+until the reset has ended, and fill beats are ignored. From the third rising
+edge of `hclk` after `hresetn` falls, `ahb_hreadyout` is high and `ahb_hresp`
+is OKAY until the reset has ended. The resets may be released in either order.
+
+The shader and the memory partner share `rst_n` with the TMU. After a core
+reset the memory partner holds no credit and waits for the four that the TMU
+returns, one a cycle. A beat of a request made before the reset is dropped and
+counted in FILL_DROPPED.
 
 Bring-up
 --------
 
 1. Run `clk` and `hclk`, and hold `rst_n` and `hresetn` low for at least their
-   minimum lengths (TMU interface, "Resets").
-2. Release the resets in either order.
+   minimum lengths.
+2. Release the resets.
 3. Write TEX_BASE_LO/HI and DESC_BASE_LO/HI, then COMMAND.LOAD.
-4. Poll STATUS until BUSY is 0 and LOADED is 1. The request port opens then.
+4. Poll STATUS until BUSY is 0 and LOADED is 1. The request port then opens.
 
-A base written afterwards takes effect only at the next LOAD, which drains
-the quads in flight, clears every cached line and descriptor and then opens
-the request port again. A texture or descriptor rewritten in memory needs
-COMMAND.INVALIDATE before quads read it.
+The core accepts no request after a core reset until the first LOAD has
+finished. LOAD stops accepting requests, waits until every accepted request has
+returned its result and the core has been idle for 8 cycles, copies the four
+shadow bases into the core, clears every line and descriptor valid bit and
+accepts requests again. A base written afterwards takes effect only at the next
+LOAD. A texture or descriptor rewritten in memory needs COMMAND.INVALIDATE
+before quads read it. INVALIDATE drains and clears in the same way without
+copying the bases.
 
-The shader and the memory partner share `rst_n` with the TMU. After a core
-reset the memory partner holds no credit and waits for the four that the TMU
-returns, and it must not deliver beats of requests made before the reset.
+A write to COMMAND or to a base register while BUSY is high gets an ERROR
+response and changes nothing. COMMAND and the core's counters are reached by a
+handshake into the core, which extends the data phase by 5 to 6 `hclk` cycles
+at the nominal clocks and at most 12. While the core is in reset (CORE_RESET
+high) such an access gets an ERROR response at once.
 
-Clocks and timing
------------------
+Idle and wake-up
+----------------
 
-==============  ==========  ================================================
-clock           period      notes
-==============  ==========  ================================================
-`clk`           1.0 ns      the north end of the spine; the bank clocks are gated at the top
-`hclk`          2.5 ns      AHB only; asynchronous to `clk`
-==============  ==========  ================================================
+The TMU needs no command to go idle. Each bank's clock comes from one clock
+gate at the top (`u_bank_gate0` to `u_bank_gate3`). Its enable is on while a
+tap arrives or a part is in flight in the bank, while a line request or fill of
+the bank is outstanding, and during a core reset. It stays on for 16 cycles
+after a core reset, a flush or the end of a fill. The enable comes straight
+from registers and the tap's valid bit, so a bank is clocked in the cycle that
+ends with its first tap and wake-up costs no cycle. The top's own registers run
+on `clk` without a coarse gate. Finer gates inside each level come from
+synthesis, and 3,270 of the top's 14,729 flops have none (run top-signoff-1).
 
-Port budgets are set against the mean clock arrival at the TMU's port
-registers: 350 ps on the shader ports, 500 ps on the memory ports and 1.0 ns
-on the AHB port, with a BUFx4 driver and 4 fF load on every port. The
-constraints are `constraints/tmu.sdc` (modes from `SIGNOFF_MODE`: `func` and
-`shift`) and `constraints/tmu_bank.sdc` for the bank.
+Port timing
+-----------
+
+A port budget is the time that the logic outside the TMU takes, counted from
+the clock edge as it arrives at the TMU's registers on average. Sign-off refers
+each budget to the register whose arrival is nearest the mean at each corner.
+The TMU takes the rest of the cycle. Every minimum delay is 0, and every port
+is driven by a BUFx4_ASAP7_75t_R and loaded with 4 fF.
+
+=============  ===================================================  =======  =========  =========
+interface      ports                                                clock    input      output
+=============  ===================================================  =======  =========  =========
+shader         `shd_req_*`, `shd_rsp_*`                             `clk`    350 ps     350 ps
+memory         `mem_req_*`, `mem_fill_*`                            `clk`    500 ps     500 ps
+AHB-Lite       `ahb_*`                                              `hclk`   1.0 ns     1.0 ns
+scan, func     `scan_in`, `scan_out`                                `clk`    500 ps     500 ps
+scan, shift    `scan_in`, `scan_out`                                `clk`    2.0 ns     2.0 ns
+=============  ===================================================  =======  =========  =========
+
+`scan_en` and `test_mode` are held low in func mode and high in shift mode, so
+neither is timed as data. `rst_n` and `hresetn` are bounded to 1.0 ns to their
+synchronizers and have no hold check.
+
+Inside the TMU each bank port is budgeted at 150 ps on each side of the cycle.
+This covers the top register's clock-to-output, 60 um of wire with one buffer
+and 30 ps of skew between the two trees, with the 5% derate.
 
 Scan
 ----
 
 One chain runs from `scan_in` through the top's flip-flops and the four banks
-to `scan_out`, stitched by location. `scan_en` and `test_mode` are high in
-shift mode (100 MHz on both clocks). In test mode each reset synchronizer is
-bypassed, so the reset pins drive the resets directly. `scan_out` is low in
-functional mode.
+to `scan_out`. It is stitched by location after the first placement, the core
+clock's flops first and then the fabric clock's, so the order is that of the
+delivered netlists. Every flop of both levels is a scan flop (14,729 at the top
+and 1,726 in each bank, as the hand-off counts them).
 
-Physical
---------
+==============================  ==============================================
+item                            value
+==============================  ==============================================
+chain length                    21,633 flops, 1,726 of them in each bank
+polarity                        inverting from `scan_in` to `scan_out`
+shift clock                     100 MHz (10 ns) on both `clk` and `hclk`
+shift condition                 `scan_en` and `test_mode` high, resets high
+scan port budget in shift       2.0 ns in and out
+`scan_out` outside test mode    low
+==============================  ==============================================
 
-The die is square with the shader pins on the north edge, the memory and
-test pins on the south edge and the AHB pins at the east end of the channel
-between the bank rows (sizes in the plan's "Floorplan" section). The top
-routes signals on M1 to M7, and M8 and M9 carry the power mesh. The bank
-routes on M1 to M6, with its supply pins on M6.
+The chain was shifted through the placed netlists of runs top-route-3 and
+route-4, whose chains are those of the routed layouts, with 64 extra bits (run
+sims-3). `clk` and `hclk` must come from the same shift clock, because the
+chain passes from the core clock's flops to the fabric clock's and the shift
+mode times the paths between the two clocks as synchronous. The bank clock
+gates and the gates that synthesis inferred take `scan_en` at their test
+enable, so every flop is clocked in shift. In test mode each reset synchronizer
+is bypassed, so the reset pins drive the resets directly. `scan_out` leaves the
+chain through an AND gate with `test_mode`.
 
-The die is 214.38 x 214.38 um and each bank 60.912 x 87.48 um. The static IR
-drop figures assume that the chip feeds the TMU from bumps on the M9 straps:
-a 40 um grid for each rail, VSS shifted by 20 um in x and y from VDD, the
-first VDD bump at (17.19, 17.19) um from the die's lower left corner, with a
-16 um pad. A sparser feed raises the drop at the top's share, which is 2% of
-the 3% a rail.
+Supply and power grid
+---------------------
 
-State of delivery
------------------
+The TMU has one supply, VDD, and its ground, VSS. The bank's abstract gives its
+supply pins as its M6 stripes, 34 a net, and 13 M5 stripe ends on its south
+edge. The top's DEF has VDD and VSS pins where its rails and straps meet the
+die edge, but the IR figures take the supply from above.
 
-The bank is routed to GDS and signed off, with its routed abstract and its
-slow, typical and fast timing views, each written in a session of its own
-without the clock port's driving cell (`make bank-route`). The top is routed
-to GDS on those views (`make top-route`). Its whole sign-off run is open only
-on its size, and flat timing over both levels meets setup and hold at every
-corner and mode, with 55 ps of core clock skew. The unit's idle power is
-26.5% of full load against 15%, because the top's own clock network and
-registers keep switching with no request. Both misses are listed in
-`signoff/pending` and in the README. The ECO onto the kit update is not done
-yet.
+=======  ================================  =======  =====================================
+layer    shape                             level    use
+=======  ================================  =======  =====================================
+M1, M2   rails                             both     standard cell rows
+M5       0.12 um every 5.4 um              both     stripes, one every 1.35 um over memories
+M6       0.288 um every 5.4 um             both     stripes, the bank's supply pins
+M7       0.544 um every 5.4 um             top      straps joining the banks' M6 pins
+M8, M9   1.7 um every 5.4 um               top      straps, with no signal on these layers
+=======  ================================  =======  =====================================
+
+The chip must feed the TMU from bumps over the M9 straps. The static IR drop
+figures assume a 40 um grid of bumps for each rail with 16 um pads, the first
+VDD bump at (17.19, 17.19) um from the die's lower left corner and the VSS grid
+shifted by 20 um in x and y, which gives 25 bumps a rail. The drop is limited
+to 3% a rail, shared out as 1% inside a bank and 2% at the top.
+
+======  ==================  ===================  ======
+rail    bank (run route-4)  top (top-signoff-1)  sum
+======  ==================  ===================  ======
+VDD     0.63%               1.18% (8.25 mV)      1.81%
+VSS     0.42%               0.93% (6.48 mV)      1.35%
+======  ==================  ===================  ======
+
+The drop is static, at 0.70 V and the power of the load window at TT. A sparser
+feed raises the top's figure, which has the larger share.
+
+Power
+-----
+
+Power is measured at TT in func mode over two windows of the bench's workload
+run: the load window (4,345 to 5,367 ns) and the idle window (14,805 to 15,804
+ns), in which both clocks run and no request arrives. The whole TMU draws 173.6
+mW over the load window (run top-signoff-1). The four banks take 25.75 mW each
+(run route-4), the top's standard cells 44.77 mW and the top's three memories
+the rest.
+
+=========================  ==========  ==========  ======  ========================
+standard cells             load (mW)   idle (mW)   share   run
+=========================  ==========  ==========  ======  ========================
+top                        44.77       20.59       46.0%   top-signoff-1
+one bank                   8.27        0.02        0.2%    figures-1
+whole unit                 77.87       20.67       26.5%   top-signoff-1
+=========================  ==========  ==========  ======  ========================
+
+The specification allows the whole unit's standard cells 15% of full load at
+idle, so this is missed. In the idle window the top's clock network still takes
+9.7 mW and its sequential cells 9.8 mW. A bank's memories draw 17.47 mW at load
+and 9.39 mW at idle (run figures-1). Activity comes from a simulation without
+cell delays, so glitch power is left out, and the memories' power rests on
+their Liberty and the specification's macro figures.
+
+Timing views and corners
+------------------------
+
+Both levels are signed off in two modes and three corners of the kit. Setup is
+judged at SS and hold at FF, and flat timing over both levels is checked in
+every corner and mode.
+
+======  =============  ======================  ================
+corner  conditions     bank view               use
+======  =============  ======================  ================
+SS      0.63 V, 100 C  `tmu_bank_slow.lib`     setup, 1.0 GHz
+TT      0.70 V, 25 C   `tmu_bank_typical.lib`  power, IR drop
+FF      0.77 V, 0 C    `tmu_bank_fast.lib`     hold
+======  =============  ======================  ================
+
+The kit ships only typical timing views of the memories, so timing that rests
+on them is an estimate, and the constraints derate them by 10%. Each bank view
+is written from the routed bank in a session of its own, without the clock
+port's driving cell. One set of extraction rules serves every corner.
+
+==================  =========  =========  ==============
+frozen build        setup, SS  hold, FF   run
+==================  =========  =========  ==============
+bank                +27.2 ps   +12.1 ps   bank-signoff-2
+top                 +18.1 ps   +10.3 ps   top-signoff-1
+both levels, flat   +18.0 ps   +10.2 ps   flat-2
+==================  =========  =========  ==============
+
+The kit update raises the capacitance per unit length by 10% on M2 to M4 and by
+6% on M5 to M7, in the layer RC and in extraction. It also bans the smallest
+clock gate, the full adder and majority cells and every AOI or OAI cell with
+six or more inputs, in all Vt flavours. The ECO build's views and parasitics
+are extracted with the updated rules at the same corners and modes.
+
+Hand-off views
+--------------
+
+`make handoff` copies the views of both builds into `build/handoff/frozen/` and
+`build/handoff/eco/`, one folder a level (LEVEL is `tmu` or `tmu_bank`), and
+writes `build/handoff/MANIFEST.txt`. `make handoff HANDOFF_BUILDS=frozen`
+leaves out the ECO build.
+
+=================================  ================================================
+file                               contents
+=================================  ================================================
+`LEVEL.odb`                        routed database
+`LEVEL.def`, `LEVEL.gds`           routed layout, the top's GDS with the banks
+`LEVEL.v`                          final netlist with the scan chain
+`tmu_bank.lef`                     the bank's abstract
+`tmu_bank_VIEW.lib`                the bank's timing view, slow, typical and fast
+`spef/LEVEL_CORNER.spef`           parasitics at SS, TT and FF
+`sdc/LEVEL_MODE_CORNER.sdc`        constraints of func and shift at each corner
+`power/LEVEL_instances.tsv`        power of each instance over the load window
+`ir/VDD.log`, `ir/VSS.log`         static IR drop of each rail
+`ir/VDD.voltage.csv`, `VSS` alike  voltage map of each rail
+`LEVEL_signoff.json`               sign-off's report, with its power and IR items
+=================================  ================================================
+
+Each SDC is the one that sign-off wrote for the mode and corner from
+`constraints/LEVEL.sdc`, with every budget resolved against the reference
+register of that corner. The reference register differs between corners, so
+each corner has its own file. The databases carry schema revision 0.139, which
+the OpenROAD release installed here (0.129) cannot read, so the DEF is the
+layout to give other tools.
+
+Each manifest line holds a file's SHA-256 checksum, its size in bytes and its
+path under `build/handoff/`, and comment lines name the sign-off run and
+verdict of each level. `runs/handoff-manifest.txt` is a copy. The target fails,
+naming the files or conditions, when an input is missing or empty, when a
+level's DEF or GDS is not the one that its sign-off run read, when the top's
+run did not read the bank's GDS, abstract and views of the same build, when a
+run is not whole or its verdict is not PASS or OPEN, when an SDC or SPEF
+belongs to another level, or when a netlist holds a flop without scan. `make
+handoff-fault` shows each of these failures on an ECO build made of frozen
+files.
+
+ECO build
+---------
+
+The ECO build is the frozen layout of each level changed by an ECO for the kit
+update, with a sign-off configuration of its own. Its targets are no banned
+cell at either level and at least 85% of each partition's instances keeping
+their master and location. The bank's pins and outline stay as they are, so the
+top's floorplan stands. The ECO layouts are in `build/eco/` and their sign-off
+runs in `build/signoff/tmu_bank_eco/` and `build/signoff/tmu_eco/`. No figure
+of the ECO build has been measured yet. Before the ECO, neither level holds a
+cell that the update bans (runs route-3 and top-route-3).
+
+Open items and weaknesses
+-------------------------
+
+- Idle power is missed. The whole unit's standard cells draw 26.5% of full
+  load at idle against 15% (run top-signoff-1). It stands in
+  `signoff/pending`. Closing it needs enables on the top's pipeline registers
+  and a gate on its front and core clock.
+- The top's last whole sign-off run (top-signoff-1) was SIGNOFF OPEN on its
+  size alone, against the size limit of that time. The limit was corrected
+  from the first syntheses, and the size check passes at 77,348 cells (run
+  size-tmu). A whole run of the top on the corrected limits has not been made.
+- Timing, power and IR drop that rest on the memories are estimates, because
+  the kit has only typical memory views and no memory power figures beyond the
+  specification's.
+- Flat timing sees only the top's side of each net on a bank port, because a
+  net on a bank port takes the top's parasitics. The clock net inside the bank
+  is 4 fF.
+- Five mutants survive at the top (run top-signoff-1). By reasoning, not by
+  proof, no legal stimulus reaches two of them. The other three want better
+  tests: one adder bit in a bank lane's colour conversion, and `mergeable` and
+  `fill_done` in the miss and request logic.
+- 1,150 of the 46,022 compare points of the top's register check, in the
+  accumulators and the converter, rest on random cycles rather than a proof.
+- Sign-off holds `scan_en` constant in both modes and no capture mode is
+  constrained, so the change of `scan_en` between shift and capture is not
+  timed.
+- The DRC deck ran on 97 of the die's 484 windows. It judged no violation and
+  left 146,563 markers in 15 rules that stock blocks break too.
+- Global routing of the top left 4 tracks of overflow on 4 edges, which
+  detailed routing closed with no violation (run top-route-3).
+- The scan and reset-from-X simulations ran on the placed netlists, not on
+  the routed ones (run sims-3).
+- Since the top's sign-off run the core's hit-latency assertion waits for a
+  known reset. The change is for simulation and changes no logic.
