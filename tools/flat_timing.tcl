@@ -1,5 +1,5 @@
 set started [clock milliseconds]
-foreach name {FLAT_CORNER FLAT_LIBS FLAT_LEFS FLAT_TOP_NETLIST FLAT_BANK_NETLIST FLAT_TOP_SPEF FLAT_BANK_SPEF FLAT_BANKS FLAT_SDC SIGNOFF_MODE FLAT_REPORT} {
+foreach name {FLAT_CORNER FLAT_LIBS FLAT_LEFS FLAT_TOP_NETLIST FLAT_BANK_NETLIST FLAT_SPEF FLAT_PORT_NETS FLAT_BANKS FLAT_SDC SIGNOFF_MODE FLAT_REPORT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { utl::error FLW 960 "$name is not set" }
 }
 if {$::env(SIGNOFF_MODE) ni {func shift}} { utl::error FLW 961 "SIGNOFF_MODE is $::env(SIGNOFF_MODE), not func or shift" }
@@ -10,7 +10,7 @@ set path_count 5
 if {[info exists ::env(FLAT_PATHS)]} { set path_count $::env(FLAT_PATHS) }
 
 # inputs, each checked first so that a missing one stops the session by name
-foreach name {FLAT_LIBS FLAT_LEFS FLAT_TOP_NETLIST FLAT_BANK_NETLIST FLAT_TOP_SPEF FLAT_BANK_SPEF FLAT_SDC} {
+foreach name {FLAT_LIBS FLAT_LEFS FLAT_TOP_NETLIST FLAT_BANK_NETLIST FLAT_SPEF FLAT_PORT_NETS FLAT_SDC} {
     foreach file $::env($name) {
         if {![file readable $file]} { utl::error FLW 962 "$name: $file is missing" }
     }
@@ -31,9 +31,8 @@ foreach bank $banks {
     }
 }
 
-# parasitics of each level
-read_spef $::env(FLAT_TOP_SPEF)
-foreach bank $banks { read_spef -path $bank $::env(FLAT_BANK_SPEF) }
+# both levels' parasitics, joined at the bank pins into one file
+read_spef $::env(FLAT_SPEF)
 
 # Drivers without parasitics are allowed only where nothing loads them
 # (unconnected memory outputs and spare ties).
@@ -49,6 +48,35 @@ foreach line [split $text \n] {
         incr unloaded
     }
 }
+
+# Each net on a bank pin must carry the wire of both levels. Its wire
+# capacitance is compared with the sum that the merge check took from the
+# two levels' own files, to 0.1% and 1 aF.
+set_cmd_units -capacitance fF
+set port_nets 0
+set short {}
+set handle [open $::env(FLAT_PORT_NETS)]
+foreach line [split [read $handle] \n] {
+    if {![llength $line]} continue
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+        utl::error FLW 965 "FLAT_PORT_NETS: '$line' is no pin and capacitance"
+    }
+    lassign $line name expected
+    incr port_nets
+    set wire none
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+            with_output_to_variable text {report_net -digits 6 $net}
+            regexp {Wire capacitance: ([-+0-9.eE]+)} $text -> wire
+        }
+    }
+    if {![string is double -strict $wire] || abs($wire - $expected) > 0.001 + 0.001 * $expected} {
+        lappend short [list $name $expected $wire]
+    }
+}
+close $handle
 
 # The constraints are read against the built tree, as after clock tree
 # synthesis. TMU_VIEWS would take the driving cell off the clock ports, which
@@ -256,19 +284,20 @@ set figures [list corner $::env(FLAT_CORNER) mode $::env(SIGNOFF_MODE) \
     skew_ps [format %.1f $skew] \
     top_setup_ps [figure [dict get $worst_setup top]] bank_setup_ps [figure $bank_setup] cross_setup_ps [figure $cross_setup] \
     top_hold_ps [figure [dict get $worst_hold top]] bank_hold_ps [figure $bank_hold] cross_hold_ps [figure $cross_hold] \
-    unannotated [llength $unannotated] sinks $sink_count registers $register_count unclocked [llength $unclocked] \
+    unannotated [llength $unannotated] port_nets $port_nets port_nets_short [llength $short] sinks $sink_count registers $register_count unclocked [llength $unclocked] \
     wall_s [format %.1f [expr {([clock milliseconds] - $started) / 1000.0}]]]
 puts $report [join [lmap {key value} $figures { string cat $key = $value }]]
 puts $report ""
 puts $report "flat timing of tmu with [join $banks {, }] linked from the bank's netlist"
 puts $report "top netlist $::env(FLAT_TOP_NETLIST)"
-puts $report "top parasitics $::env(FLAT_TOP_SPEF)"
 puts $report "bank netlist $::env(FLAT_BANK_NETLIST)"
-puts $report "bank parasitics $::env(FLAT_BANK_SPEF), read once for each copy"
+puts $report "parasitics $::env(FLAT_SPEF), the top's with each bank copy's joined at its pins"
 puts $report "constraints $::env(FLAT_SDC), SIGNOFF_MODE=$::env(SIGNOFF_MODE), propagated clocks, $threads threads"
 puts $report "libraries ([llength $::env(FLAT_LIBS)]): [join [lmap lib $::env(FLAT_LIBS) { file tail $lib }]]"
 puts $report "drivers without parasitics: [llength $unannotated] with loads, $unloaded without"
 foreach name [lrange $unannotated 0 19] { puts $report "  $name" }
+puts $report "nets on bank pins: $port_nets, of which [llength $short] differ from the sum of both levels (fF: expected, read)"
+foreach row [lrange $short 0 19] { puts $report "  [join $row]" }
 puts $report "endpoints [llength $endpoints], failing setup $failing_setup, failing hold $failing_hold"
 puts $report ""
 
