@@ -6,7 +6,8 @@ from pathlib import Path
 
 NUMBERS = ["setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps",
            "insertion_min_ps", "insertion_max_ps", "skew_ps", "wall_s"]
-COUNTS = ["setup_failing", "hold_failing", "unannotated", "sinks", "registers", "unclocked"]
+COUNTS = ["setup_failing", "hold_failing", "unannotated", "port_nets", "port_nets_short", "sinks", "registers",
+          "unclocked"]
 
 
 def parse(line):
@@ -40,6 +41,10 @@ def judge(fields, max_skew, max_insertion):
         faults.append(f"insertion_max_ps {fields['insertion_max_ps']:.1f} is over {max_insertion:g}")
     if fields["unannotated"]:
         faults.append(f"{fields['unannotated']} loaded drivers have no parasitics")
+    if fields["port_nets"] == 0:
+        faults.append("no net on a bank pin was compared with its levels")
+    if fields["port_nets_short"]:
+        faults.append(f"{fields['port_nets_short']} nets on bank pins differ from the sum of both levels")
     if fields["registers"] == 0:
         faults.append("no register is clocked by the core clock")
     if fields["unclocked"]:
@@ -54,6 +59,8 @@ def main():
     parser.add_argument("--reports", type=Path, required=True, help="folder of the CORNER_MODE.txt reports")
     parser.add_argument("--max-skew", type=float, default=100.0, help="ps over the registers")
     parser.add_argument("--max-insertion", type=float, default=595.0, help="ps from the clock port")
+    parser.add_argument("--merge-check", type=Path, action="append", default=[],
+                        help="output of a check of the merged parasitics, whose first line must begin with 'pass'")
     args = parser.parse_args()
 
     if not args.summary.is_file():
@@ -61,6 +68,13 @@ def main():
         return 1
     lines = {}
     failed = False
+    for check in args.merge_check:
+        text = [line.strip() for line in check.read_text().splitlines() if line.strip()] if check.is_file() else []
+        if not text or not text[0].startswith("pass "):
+            print(f"FAIL merge check {check}: " + ("; ".join(text[:2]) if text else "missing or empty"))
+            failed = True
+        else:
+            print(f"pass merge check {check.name}: {text[0][5:]}")
     for number, line in enumerate(args.summary.read_text().splitlines(), 1):
         if not line.strip():
             continue
