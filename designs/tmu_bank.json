@@ -29,6 +29,7 @@
       "rtl/tmu_bank_gate_ctrl.sv",
       "rtl/tmu_clock_gate.sv",
       "rtl/tmu_core.sv",
+      "rtl/tmu_core_gate_ctrl.sv",
       "rtl/tmu_core_regs.sv",
       "rtl/tmu_desc_ram.sv",
       "rtl/tmu_expander.sv",

@@ -232,6 +232,10 @@ module tmu (
     .idle            (request_idle)
   );
 
+  // front end and core clock
+  logic core_enable;
+  logic core_clk;
+
   // front end and core pipeline
   logic         q_wr_valid;
   logic         q_wr_ready;
@@ -242,7 +246,7 @@ module tmu (
   logic [63:0]  slot_info;
 
   tmu_front u_front (
-    .clk             (clk),
+    .clk             (core_clk),
     .rst_n           (core_rst_n),
     .in_valid        (in_valid),
     .in_ready        (in_ready),
@@ -275,7 +279,7 @@ module tmu (
   logic [3:0]       bank_busy;
 
   tmu_core u_core (
-    .clk             (clk),
+    .clk             (core_clk),
     .rst_n           (core_rst_n),
     .q_wr_valid      (q_wr_valid),
     .q_wr_ready      (q_wr_ready),
@@ -345,6 +349,25 @@ module tmu (
     .beat_dropped    (beat_dropped),
     .idle            (miss_idle)
   );
+
+  // front end and core clock, closed while nothing is in flight
+  tmu_core_gate_ctrl u_core_gate_ctrl (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .test_mode      (test_mode),
+    .shd_req_valid  (shd_req_valid),
+    .mem_fill_valid (mem_fill_valid),
+    .req_toggle     (req_toggle_core),
+    .request_idle   (request_idle),
+    .front_idle     (front_idle),
+    .core_idle      (core_idle),
+    .miss_idle      (miss_idle),
+    .active         (core_active),
+    .fill_busy      (fill_busy),
+    .enable         (core_enable)
+  );
+
+  tmu_clock_gate u_core_gate (.clk(clk), .enable(core_enable), .test_enable(scan_en), .gated_clk(core_clk));
 
   // bank clocks
   logic [3:0] bank_enable;
@@ -483,6 +506,30 @@ module tmu (
   );
 
   assign scan_out = scan_chain[4];
+
+  // Quiet cycles are counted only for the check below, so synthesis drops the
+  // counter. The gated clocks are sampled at the falling edge of clk, where a
+  // pulse passed by an open gate is still high.
+  localparam int QUIET_CYCLES = 32;
+
+  logic       quiet;
+  logic       quiet_toggle;
+  logic [5:0] quiet_count;
+
+  assign quiet = core_rst_n && !scan_en && !test_mode && !shd_req_valid && !mem_fill_valid
+              && req_toggle_core == quiet_toggle && request_idle && front_idle && core_idle && miss_idle
+              && !core_active && !tap_flush && fill_busy == 4'd0 && tap_valid == 4'd0 && bank_busy == 4'd0;
+
+  always_ff @(posedge clk) begin
+    quiet_toggle <= req_toggle_core;
+    if (!quiet)
+      quiet_count <= '0;
+    else if (quiet_count != 6'(QUIET_CYCLES))
+      quiet_count <= quiet_count + 1'b1;
+  end
+
+  assert property (@(negedge clk) disable iff (core_rst_n !== 1'b1)
+                   quiet && quiet_count == 6'(QUIET_CYCLES) |-> !core_clk && bank_clk == 4'd0);
 
   assign shd_req_ready = req_ready;
   assign shd_rsp_valid = rsp_valid;

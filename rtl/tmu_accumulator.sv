@@ -211,6 +211,11 @@ module tmu_accumulator
     end
   end
 
+  // A retired part reaches the sum stage at edge 9 and the accumulate at edge
+  // 10 unless a slow total holds the converter.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) retire |=> sum_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) sum_valid && !acc_free |-> conv_valid);
+
   // converter handoff
   // A stall can bring two slow totals closer than the converter's multipliers allow, counted in the
   // cycles that it advances, so a slow total waits until the last one is 4 such cycles old.

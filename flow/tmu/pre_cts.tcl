@@ -8,6 +8,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     foreach pin $::env(MEMORY_CLOCK_PINS) {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        # a memory behind a clock gate stays on the gated net, since no leaf of the free tree may clock it
+        if {![llength [[$iterm getNet] getBTerms]]} continue
         lappend ::detached_clock_pins $iterm
         $iterm disconnect
     }
