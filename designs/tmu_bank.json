@@ -56,7 +56,8 @@
     "seconds": 40,
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=alias +seed=6"
     ],
     "timescale": "1ns/1ps"
   },

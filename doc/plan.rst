@@ -369,8 +369,14 @@ edge   loaded
 10     accumulate, times the group's mip weight
 =====  ===============================================================
 
-The hit latency is 10 cycles, the most allowed. An assertion in the core
-holds every bank's return to exactly 7 cycles after its part.
+The hit latency is 10 cycles, the most allowed. Assertions hold it in every
+bench run. In the core each bank's return comes exactly 7 cycles after its
+part, and in the accumulators a retired part reaches the sum stage in the
+next cycle. The accumulate waits only while the converter holds the last
+total, which happens under result backpressure, or when two totals of a ratio
+that is not a power of two come closer than the converter's multipliers
+allow. A hit in flight then takes more than 10 cycles, so the figure holds
+for a pipeline that is not held from the result side.
 
 Clocks, resets and modes
 ------------------------

@@ -313,6 +313,8 @@ module tmu_tb;
   int     rsp_low = 0;
   bit     rsp_lazy = 0;
   int     pending [$];
+  longint accepted_at [$];
+  int     latencies [$];
   int     results = 0;
   int     results_total = 0;
   int     accepted_total = 0;
@@ -368,6 +370,7 @@ module tmu_tb;
     if (!rst_n) begin
       // results of accepted quads are lost with the core
       pending.delete();
+      accepted_at.delete();
       results = 0;
       requests_closed = 1;
       rsp_stalled = 0;
@@ -383,6 +386,7 @@ module tmu_tb;
           fail($sformatf("result %h with no quad waiting for it", shd_rsp_data));
         end else begin
           index = pending.pop_front();
+          latencies.push_back(int'(cycle - accepted_at.pop_front()));
           results++;
           results_total++;
           expected = index >= switch_index ? quad_expect_next[index] : quad_expect[index];
@@ -441,6 +445,7 @@ module tmu_tb;
           fail($sformatf("case %s quad %0d accepted while quad %0d from before the command is due",
                          case_name, next_quad, pending[0]));
         pending.push_back(next_quad);
+        accepted_at.push_back(cycle);
         next_quad++;
         accepted_total++;
       end
@@ -925,6 +930,175 @@ module tmu_tb;
     quad_expect = second_expect;
     case_name = {names[0], " INVALIDATE in traffic"};
     command_in_traffic(CMD_INVALIDATE, quad_coord.size() / 2);
+    check_counters();
+  endtask
+
+  // idle and wake-up, on the alias case
+  localparam int QUIET_CYCLES = 600;
+  localparam int FILL_DELAY = 400;
+
+  // copies of the case's quads first to last - 1, in turn
+  task automatic repeat_quads(input int first, input int last, input int count);
+    logic [255:0] coord [$];
+    logic [31:0]  desc [$];
+    logic [255:0] expected [$];
+    for (int i = 0; i < count; i++) begin
+      coord.push_back(quad_coord[first + i % (last - first)]);
+      desc.push_back(quad_desc[first + i % (last - first)]);
+      expected.push_back(quad_expect[first + i % (last - first)]);
+    end
+    quad_coord = coord;
+    quad_desc = desc;
+    quad_expect = expected;
+  endtask
+
+  task automatic test_idle();
+    string names [$];
+    string dir;
+    logic [255:0] case_coord [$];
+    logic [31:0]  case_desc [$];
+    logic [255:0] first_expect [$];
+    logic [255:0] second_coord [$];
+    logic [31:0]  second_desc [$];
+    logic [255:0] second_expect [$];
+    logic [7:0]   second_offset [$];
+    logic [31:0]  second_value [$];
+    logic [39:0]  first_base;
+    logic [39:0]  second_base;
+    int n;
+    int warm;
+    int lines_before;
+    int waited;
+    int latency_min;
+    int latency_max;
+
+    cases_of("alias", names);
+    dir = {case_root, "/", names[0]};
+    if (!read_case(names[0], 0)) return;
+    if (read_regs({dir, "/regs2.txt"}, second_offset, second_value) < 0 ||
+        read_quads({dir, "/quads2.txt"}, second_coord, second_desc, second_expect) <= 0) begin
+      fail($sformatf("case %s has no regs2.txt or quads2.txt", dir));
+      return;
+    end
+    for (int i = 0; i < quad_coord.size(); i++)
+      if (i >= second_coord.size() || second_coord[i] != quad_coord[i] || second_desc[i] != quad_desc[i])
+        fail($sformatf("case %s: request %0d differs between the two windows", dir, i));
+    n = quad_coord.size();
+    case_coord = quad_coord;
+    case_desc = quad_desc;
+    first_expect = quad_expect;
+    gap_pct = 0;
+    rsp_pct = 100;
+    configure();
+    first_base = tex_base_of();
+
+    // quads 0 to 3 use textures 0 and 1, whose lines share the two ways of one set
+    case_name = "idle, warm stream";
+    stream(0, 4);
+    repeat_quads(0, 4, 16);
+    latencies.delete();
+    stream(0, 16);
+    warm = latencies[15];
+    for (int i = 8; i < 16; i++)
+      if (latencies[i] != warm)
+        fail($sformatf("warm stream: quad %0d took %0d cycles, quad 15 %0d", i, latencies[i], warm));
+
+    // the same quads after a long idle, alone and then back to back
+    case_name = "idle, after idle";
+    repeat (QUIET_CYCLES) @(posedge clk);
+    latencies.delete();
+    stream(2, 3);
+    repeat (QUIET_CYCLES) @(posedge clk);
+    stream(0, 4);
+    foreach (latencies[i])
+      if (latencies[i] != warm)
+        fail($sformatf("after %0d idle cycles a quad took %0d cycles from request to result, %0d when warm",
+                       QUIET_CYCLES, latencies[i], warm));
+    $display("case %s: %0d cycles from request to result, warm and after %0d idle cycles", names[0], warm,
+             QUIET_CYCLES);
+    quad_coord = case_coord;
+    quad_desc = case_desc;
+    quad_expect = first_expect;
+
+    // a line fill arrives long after the rest of the unit went quiet (texture 2)
+    case_name = "idle, late line fill";
+    u_mem.line_delay = FILL_DELAY;
+    latencies.delete();
+    stream(5, 6);
+    if (latencies.size() != 1 || latencies[0] < FILL_DELAY) fail("late line fill: result came before the fill");
+
+    // and a descriptor fill before it (texture 3)
+    case_name = "idle, late descriptor fill";
+    u_mem.line_delay = 0;
+    latency_min = u_mem.latency_min;
+    latency_max = u_mem.latency_max;
+    u_mem.latency_min = FILL_DELAY;
+    u_mem.latency_max = FILL_DELAY;
+    latencies.delete();
+    stream(9, 10);
+    if (latencies.size() != 1 || latencies[0] < 2 * FILL_DELAY) fail("late descriptor fill: result came before the fills");
+    u_mem.latency_min = latency_min;
+    u_mem.latency_max = latency_max;
+
+    // core reset while every bank waits for its line (texture 4), then the line again
+    case_name = "idle, core reset with fills outstanding";
+    u_mem.line_delay = FILL_DELAY;
+    lines_before = u_mem.line_requests;
+    next_quad = 13;
+    send_end = 14;
+    send_on = 1;
+    waited = 0;
+    while (u_mem.line_requests == lines_before && waited < FILL_DELAY) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited == FILL_DELAY) fail("no line request for texture 4");
+    repeat (40) @(posedge clk);
+    if (pending.size() != 1 || u_mem.fill_in_flight()) fail("texture 4: no quad due or beats already sent");
+    #(fraction(clk_period));
+    $display("core reset at %0t with %0d memory requests open", $realtime, u_mem.outstanding());
+    rst_n = 0;
+    watchdog_hold = 1;
+    #(core_reset_length());
+    #(fraction(hclk_period));
+    rst_n = 1;
+    send_on = 0;
+    u_mem.line_delay = 0;
+    wait_idle(0);
+    waited = 0;
+    while (u_mem.credits != FILL_ENTRIES && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited == 200) fail($sformatf("%0d credits after a core reset, not %0d", u_mem.credits, FILL_ENTRIES));
+    watchdog_hold = 0;
+    command(CMD_LOAD);
+    stream(13, 14);
+    stream(0, 4);
+    check_counters();
+
+    // LOAD while idle moves to the second window, whose lines have other contents
+    case_name = "idle, LOAD to the second window";
+    repeat (QUIET_CYCLES) @(posedge clk);
+    reg_offset = second_offset;
+    reg_value = second_value;
+    write_case_registers();
+    second_base = tex_base_of();
+    repeat (QUIET_CYCLES) @(posedge clk);
+    command(CMD_LOAD);
+    repeat (QUIET_CYCLES) @(posedge clk);
+    quad_expect = second_expect;
+    stream(0, n);
+    check_counters();
+
+    // INVALIDATE while idle after the second window is rewritten with the first one's texels
+    case_name = "idle, INVALIDATE after a rewrite";
+    repeat (QUIET_CYCLES) @(posedge clk);
+    u_mem.copy_window(first_base, second_base);
+    command(CMD_INVALIDATE);
+    repeat (QUIET_CYCLES) @(posedge clk);
+    quad_expect = first_expect;
+    stream(0, n);
     check_counters();
   endtask
 
@@ -1440,7 +1614,10 @@ module tmu_tb;
     power_on_reset(test == "reset_both");
     case (test)
       "workload":     test_workload();
-      "alias":        test_alias();
+      "alias": begin
+        test_alias();
+        test_idle();
+      end
       "reset_core":   test_reset_core();
       "reset_fabric": test_reset_fabric();
       "reset_both":   test_reset_both();

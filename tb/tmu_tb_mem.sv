@@ -25,6 +25,8 @@ module tmu_tb_mem (
   int beat_pct = 100;
   int latency_min = 8;
   int latency_max = 8;
+  // cycles before the first beat of every line request, when not zero
+  int line_delay = 0;
 
   // bases of the core, before and after the last command
   logic [39:0] tex_base [2];
@@ -88,6 +90,14 @@ module tmu_tb_mem (
     mem.delete();
   endfunction
 
+  // copies the image of one texture window onto another, as software rewrites a texture
+  function automatic void copy_window(logic [39:0] from, logic [39:0] to);
+    logic [127:0] image [logic [35:0]];
+    foreach (mem[a])
+      if (in_window({a, 4'b0}, from, 34)) image[a - from[39:4] + to[39:4]] = mem[a];
+    foreach (image[a]) mem[a] = image[a];
+  endfunction
+
   function automatic void fail(string msg);
     errors++;
     $display("ERROR %0t memory: %s", $realtime, msg);
@@ -136,6 +146,7 @@ module tmu_tb_mem (
     beats_total[t] = req_size ? 4 : 2;
     beats_sent[t] = 0;
     due[t] = cycle + longint'($urandom_range(latency_max, latency_min));
+    if (t < 4 && line_delay > 0) due[t] = cycle + longint'(line_delay);
   endfunction
 
   function automatic void send_beat();
