@@ -1,5 +1,6 @@
 include tools/tools.mk
 include tools/kit.mk
+include tools/eco.mk
 
 
 .PHONY: help cases model model-test bench bench-bank bench-top ci ci-bench place synth sims signoff
@@ -86,25 +87,66 @@ ir-share-fault:
 
 # Sign-off of both levels from their routed layouts, the bank first, since
 # the top's levels check needs the bank's whole run on the same layout and
-# RTL. Then the project's own checks, each run even when one before it fails.
+# RTL. The ECO build follows the same order on the kit update. Each run
+# applies the release bars and records its figures in runs/signoff.csv.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?= --release --record
 OWN_CHECKS = reset-x scan-shift figures flat-timing ir-share
+OWN_CHECKS_ECO = eco-figures figures-eco flat-timing-eco ir-share-eco
 
 signoff-bank: bank-route
-	signoff run signoff/tmu_bank.toml -j $(SIGNOFF_JOBS) --out build/signoff/tmu_bank
+	signoff run signoff/tmu_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tmu_bank
 
 signoff-top: top-route signoff-bank
-	signoff run signoff/tmu.toml -j $(SIGNOFF_JOBS) --out build/signoff/tmu
+	signoff run signoff/tmu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tmu
+
+signoff-bank-eco: eco-bank
+	signoff run signoff/tmu_bank_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tmu_bank_eco
+
+signoff-top-eco: eco-top signoff-bank-eco
+	signoff run signoff/tmu_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tmu_eco
 
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
 	done; exit $$status
 
+own-checks-eco:
+	@status=0; for check in $(OWN_CHECKS_ECO); do \
+		$(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
+	done; exit $$status
+
+# The ECO's own figures on its layouts: idle power of the whole unit against
+# full load, SLVT share, and flat timing and IR shares from the ECO's runs
+.PHONY: figures-power-eco figures-eco flat-timing-eco ir-share-eco signoff-bank-eco signoff-top-eco own-checks-eco
+figures-power-eco:
+	signoff run signoff/tmu_bank_eco.toml --only power -D window=load -j 4 --out build/signoff/power-load-eco
+	signoff run signoff/tmu_bank_eco.toml --only power -D window=idle -j 4 --out build/signoff/power-idle-eco
+	signoff run signoff/tmu_eco.toml --only power -D window=idle -j 4 --out build/signoff/power-top-idle-eco
+
+figures-eco: figures-power-eco
+	python3 scripts/idle_power.py build/signoff/power-load-eco/report.json build/signoff/power-idle-eco/report.json
+	python3 scripts/idle_power.py build/signoff/tmu_eco/report.json build/signoff/power-top-idle-eco/report.json \
+		--with 4 build/signoff/power-load-eco/report.json build/signoff/power-idle-eco/report.json
+	python3 scripts/cell_report.py build/eco/tmu_bank/final.def --max-slvt 28
+	python3 scripts/cell_report.py build/eco/tmu/final.def --max-slvt 28
+
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_RUN=$(CURDIR)/build/signoff/tmu_eco \
+		FLAT_BANK_RUN=$(CURDIR)/build/signoff/tmu_bank_eco FLAT_DIR=$(CURDIR)/build/flat-eco
+
+ir-share-eco:
+	python3 scripts/ir_share.py build/signoff/tmu_bank_eco/report.json build/signoff/tmu_eco/report.json
+
+# Everything from a clean checkout: both levels on the current kit and their
+# sign-off, the kit update, the ECO and its sign-off, the own checks of both
+# builds and the hand-off views. The frozen and ECO chains run side by side.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory -j 2 signoff-top signoff-top-eco || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 # Hand-off views of the frozen and ECO builds in build/handoff/, with each
