@@ -1104,15 +1104,19 @@ module tmu_tb;
 
   // core reset in mid-traffic with fills in flight
   task automatic core_reset_in_traffic();
-    logic [31:0] data;
-    bit err;
-    int waits;
-    int waited = 0;
     while (!(u_mem.fill_in_flight() && pending.size() > 0) && next_quad < send_end) @(posedge clk);
     if (next_quad >= send_end) begin
       fail("traffic ended before a fill was in flight");
       return;
     end
+    core_reset_now();
+  endtask
+
+  task automatic core_reset_now();
+    logic [31:0] data;
+    bit err;
+    int waits;
+    int waited = 0;
     #(fraction(clk_period));
     $display("core reset at %0t with quad %0d next, %0d results due, %0d memory requests open",
              $realtime, next_quad, pending.size(), u_mem.outstanding());
@@ -1164,6 +1168,40 @@ module tmu_tb;
     core_reset_in_traffic();
     drain();
     check_counters();
+    core_reset_mid_quad(1);
+    core_reset_mid_quad(3);
+    core_reset_mid_quad(5);
+  endtask
+
+  // A 4:1 anisotropic quad is 8 parts on 8 cycles, so in a steady stream only
+  // one cycle in 8 lies between two quads. Of the resets placed 1, 3 and 5
+  // cycles after a result, at most one can land there and the others fall
+  // between parts. The first quad after such a reset must not carry the old
+  // partial total.
+  task automatic core_reset_mid_quad(input int offset);
+    int saved_gap = gap_pct;
+    int saved_rsp = rsp_pct;
+    int seen;
+    if (!read_case("workload_aniso", 0)) return;
+    gap_pct = 0;
+    rsp_pct = 100;
+    configure();
+    stream(0, warmup);
+
+    // steady stream on warm lines, results taken at once
+    next_quad = warmup;
+    send_end = quad_coord.size();
+    send_on = 1;
+    while (next_quad < warmup + 16) @(posedge clk);
+    seen = results_total;
+    while (results_total == seen) @(posedge clk);
+    repeat (offset) @(posedge clk);
+    core_reset_now();
+
+    drain();
+    check_counters();
+    gap_pct = saved_gap;
+    rsp_pct = saved_rsp;
   endtask
 
   task automatic fabric_reset_pulse();
