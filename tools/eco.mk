@@ -157,3 +157,7 @@ eco-figures-fault:
 	cd $(ECO_ROOT) && if $(PYTHON) scripts/banned_cells.py $(KIT)/banned_cells.txt $(ECO)/fault/banned.def; \
 		then echo "the banned-cell check passed a layout with a banned cell"; exit 1; fi
 	@echo "both checks failed on their bad layouts, as they must"
+
+# each level's ECO starts from its signed-off routed layout
+$(ECO_BANK)/inputs.stamp: $(ECO_ROOT)/build/tmu_bank/route/gds.done $(ECO_ROOT)/build/tmu_bank/route/views.done
+$(ECO_TOP)/inputs.stamp: $(ECO_ROOT)/build/tmu/route/gds.done
