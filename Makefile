@@ -143,7 +143,7 @@ ir-share-eco:
 # builds and the hand-off views. The frozen and ECO chains run side by side.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -j 2 signoff-top signoff-top-eco || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-top signoff-top-eco || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
