@@ -53,7 +53,7 @@ $(TOP)/synth.args: FORCE
 	@mkdir -p $(TOP)
 	@echo '$(TOP_SYNTH_ARGS)' | cmp -s - $@ || echo '$(TOP_SYNTH_ARGS)' > $@
 
-$(TOP)/synth.stamp: $(TOP)/synth.args FORCE
+$(TOP)/synth.stamp: $(TOP)/synth.args $(BANK)/tmu_bank_slow.lib FORCE
 	$(call stamp,$@,$(call json_files,$(TOP_DESIGN)) $(TOP_DESIGN) tools/synth.tcl $(TOP)/synth.args constraints/tmu.sdc build/tmu_bank/tmu_bank_slow.lib)
 
 $(TOP)/synth.v: $(TOP)/synth.stamp $(BANK)/tmu_bank_slow.lib
