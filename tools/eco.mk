@@ -32,7 +32,7 @@ define eco_stamp
 endef
 
 # the stock flow's make with the router, on the updated layer RC and extraction
-eco_orfs = $(MAKE) --no-print-directory -C $(1)/orfs -f $(FLOW_HOME)/Makefile -f $(ECO_ROOT)/tools/orfs_extra.mk \
+eco_orfs = $(MAKE) -j 1 -S --no-print-directory -C $(1)/orfs -f $(FLOW_HOME)/Makefile -f $(ECO_ROOT)/tools/orfs_extra.mk \
 	DESIGN_CONFIG=$(ECO_ROOT)/flow/$(2)/config.mk WORK_HOME=$(1)/orfs OPENROAD_EXE=$(LAYPNR) \
 	NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=base \
 	RCX_RULES=$(KIT)/rcx_patterns.rules LAYER_PARASITICS_FILE=$(KIT)/setRC.tcl $($(3))

@@ -68,7 +68,7 @@ top-synth: $(TOP)/synth.v
 
 # floorplan and placement in the stock flow, with the router's own binary;
 # it starts again from the floorplan whenever the netlist or a flow file changes
-orfs = $(MAKE) --no-print-directory -C $(1)/orfs -f $(FLOW_HOME)/Makefile -f $(ROOT)/tools/orfs_extra.mk \
+orfs = $(MAKE) -j 1 -S --no-print-directory -C $(1)/orfs -f $(FLOW_HOME)/Makefile -f $(ROOT)/tools/orfs_extra.mk \
 	DESIGN_CONFIG=$(ROOT)/flow/$(2)/config.mk EXPORT_TCL=$(ROOT)/flow/scripts/export.tcl \
 	WORK_HOME=$(1)/orfs OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) FLOW_VARIANT=base
 results = $(1)/orfs/results/asap7/$(2)/base
