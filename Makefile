@@ -88,9 +88,10 @@ ir-share-fault:
 # Sign-off of both levels from their routed layouts, the bank first, since
 # the top's levels check needs the bank's whole run on the same layout and
 # RTL. The ECO build follows the same order on the kit update. Each run
-# applies the release bars and records its figures in runs/signoff.csv.
+# records its figures in runs/signoff.csv. A release run compares its
+# figures with the committed record, so it is a run of its own (make release).
 SIGNOFF_JOBS ?= 4
-SIGNOFF_FLAGS ?= --release --record
+SIGNOFF_FLAGS ?= --record
 OWN_CHECKS = reset-x scan-shift figures flat-timing ir-share
 OWN_CHECKS_ECO = eco-figures figures-eco flat-timing-eco ir-share-eco
 
@@ -137,6 +138,13 @@ flat-timing-eco:
 
 ir-share-eco:
 	python3 scripts/ir_share.py build/signoff/tmu_bank_eco/report.json build/signoff/tmu_eco/report.json
+
+# the release bars on both builds, against the committed record
+.PHONY: release
+release:
+	@status=0; for config in tmu_bank tmu tmu_bank_eco tmu_eco; do \
+		signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release-$$config || status=1; \
+	done; exit $$status
 
 # Everything from a clean checkout: both levels on the current kit and their
 # sign-off, the kit update, the ECO and its sign-off, the own checks of both
