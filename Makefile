@@ -143,7 +143,7 @@ ir-share-eco:
 .PHONY: release
 release:
 	@status=0; for config in tmu_bank tmu tmu_bank_eco tmu_eco; do \
-		signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release-$$config || status=1; \
+		signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/$$config || status=1; \
 	done; exit $$status
 
 # Everything from a clean checkout: both levels on the current kit and their
