@@ -149,10 +149,12 @@ thus twice the top's own 25 ps, and still within the plan's 100 ps. Setup and
 hold flat equal each level's own worst figures, so no path across a bank edge
 is the worst. ``make flat-timing-fault`` failed as intended on each of its
 four bad inputs. When the fault cut out the first net of the bank's SPEF, the
-judge first passed. That net is the bank's ``clk`` port, and a net on a bank
-port takes the top's parasitics only. The fault now cuts a net inside the bank.
-Because of the same limit, the bank-side wire of every port net is missing
-from flat timing. The clock net inside the bank is 4 fF.
+judge first passed. That net is the bank's ``clk`` port. The fault now cuts a
+net inside the bank. This record first concluded that a net on a bank port
+takes the top's parasitics only, so that the bank-side wire of every port net
+was missing from flat timing. Run flat-3 measured it and found that wrong:
+both sides were read (13.914 fF on a tap pin's net, 3.483 fF of it the top's),
+and only a check that sees a missing side was lacking.
 
 Not run here
 ------------
