@@ -45,3 +45,25 @@ tmu_bank,setup_slack_ns,0.027244
 tmu_bank,synth_cells,14804
 tmu_bank,timed_endpoints,7891
 tmu_bank,wire_length_um,71937.8
+tmu_bank_eco,bench_aniso_cycles,1017
+tmu_bank_eco,bench_bilinear_cycles,1024
+tmu_bank_eco,bench_five_texture_cycles,1024
+tmu_bank_eco,bench_idle_end_ns,15804
+tmu_bank_eco,bench_idle_start_ns,14805
+tmu_bank_eco,bench_load_end_ns,5367
+tmu_bank_eco,bench_load_start_ns,4345
+tmu_bank_eco,bench_texels_per_bank,4
+tmu_bank_eco,bench_trilinear_cycles,1023
+tmu_bank_eco,cell_area_um2,2131.54
+tmu_bank_eco,core_area_um2,3594.9
+tmu_bank_eco,die_area_um2,5328.58
+tmu_bank_eco,eco_kept_share,0.999693
+tmu_bank_eco,excepted_endpoints,0
+tmu_bank_eco,exceptions,2
+tmu_bank_eco,hold_slack_ns,0.012263
+tmu_bank_eco,period_ns,1
+tmu_bank_eco,power_mw,25.8269
+tmu_bank_eco,setup_slack_ns,0.023172
+tmu_bank_eco,synth_cells,14804
+tmu_bank_eco,timed_endpoints,7891
+tmu_bank_eco,wire_length_um,71940.1
