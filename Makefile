@@ -148,12 +148,12 @@ release:
 
 # Everything from a clean checkout: both levels on the current kit and their
 # sign-off, the kit update, the ECO and its sign-off, the own checks of both
-# builds and the hand-off views. The frozen and ECO chains run side by side.
+# builds and the hand-off views. The frozen and ECO chains run side by side,
+# and so do their own checks.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-top signoff-top-eco || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory own-checks-eco || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 own-checks own-checks-eco || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
