@@ -273,3 +273,80 @@ clocks and placement parasitics, so they are estimates.
      - 0
      - 5,328 (die)
      - `bank-signoff-2 <bank-signoff-2.rst>`_
+   * - idle-1
+     - e2081cf
+     - tmu
+     - GDS, idle and load power
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `idle-1 <idle-trace.rst>`_
+   * - whatif-1
+     - 1825597
+     - both
+     - kit update what-if on the routed layouts
+     - +0.007 (top), +0.010 (bank)
+     - 0
+     - +0.013
+     - \-
+     - \-
+     - \-
+     - `whatif-1 <whatif-1.rst>`_
+   * - flat-3
+     - d5effc8
+     - both
+     - flat timing on merged parasitics
+     - +0.018
+     - 0
+     - +0.010
+     - \-
+     - \-
+     - \-
+     - `flat-3 <flat-3.rst>`_
+   * - top-route-4
+     - e2081cf
+     - tmu
+     - GDS, sign-off timing checks
+     - +0.022
+     - 0
+     - +0.012
+     - 521 over adjusted capacity, none short
+     - 0
+     - 45,959 (die)
+     - `top-route-4 <top-route-4.rst>`_
+   * - bench-3
+     - d26ff75
+     - tmu
+     - bench, mutants 26 of 30, coverage
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `bench-3 <bench-3.rst>`_
+   * - eco-1
+     - d67bdea
+     - tmu_bank
+     - ECO to GDS, SIGNOFF PASS but record
+     - +0.023
+     - 0
+     - +0.012
+     - \-
+     - 0
+     - 5,328 (die)
+     - `eco-1 <eco-1.rst>`_
+   * - eco-2
+     - d67bdea
+     - tmu
+     - ECO to GDS, sign-off timing checks
+     - +0.018
+     - 0
+     - +0.012
+     - \-
+     - \-
+     - 45,959 (die)
+     - `eco-2 <eco-2.rst>`_
