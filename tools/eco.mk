@@ -48,6 +48,13 @@ ECO_TOP_ARGS = ADDITIONAL_LEFS="$(ECO_BANK)/views/tmu_bank.lef $(ECO_PLATFORM)/l
 	ADDITIONAL_GDS=$(ECO_BANK)/final.gds
 ECO_TOP_MEMORY_LIBS = $(ECO_PLATFORM)/lib/NLDM/fakeram7_64x256.lib $(ECO_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
 
+# The GDS merge takes its cell LEFs from ADDITIONAL_LEFS, to which the
+# platform adds the other Vt flavours. Set on the command line, the list
+# above would drop them and leave the other flavours' cells empty in the
+# GDS, so the merge moves the bank's views and layout by their folder alone.
+ECO_BANK_ARGS_GDS =
+ECO_TOP_ARGS_GDS = BANK_VIEWS=$(ECO_BANK)/views ADDITIONAL_GDS=$(ECO_BANK)/final.gds
+
 # timing of one database at every corner and mode, each in a session of its own
 # $(1) level folder, $(2) design, $(3) name of its extra flow arguments, $(4) database, $(5) report stem
 eco_reports = for mode in func shift; do for corner in slow typical fast; do \
@@ -109,7 +116,7 @@ $(1)/gds.inputs: $(1)/final.done $(6) ECO_FORCE
 
 $(1)/gds.done: $(1)/gds.inputs
 	cp $(1)/final.def $(call eco_results,$(1),$(2))/6_final.def
-	$$(call eco_orfs,$(1),$(2),$(3)) do-gds > $(1)/gds.log 2>&1 || (tail -40 $(1)/gds.log; false)
+	$$(call eco_orfs,$(1),$(2),$(3)_GDS) do-gds > $(1)/gds.log 2>&1 || (tail -40 $(1)/gds.log; false)
 	cp $(call eco_results,$(1),$(2))/6_final.gds $(1)/final.gds
 	touch $$@
 endef
