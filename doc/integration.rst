@@ -20,10 +20,8 @@ clock        pin      func        shift       notes
 
 Setup uncertainty is 30 ps on `clk` and 80 ps on `hclk`, and hold uncertainty
 is 8 ps on both. The clock trees are built inside the TMU, so both clocks are
-propagated. Over the 21,518 sinks of both levels the core clock's insertion
-delay at SS is 251 to 308 ps with 55.2 ps of skew (run flat-2). The banks'
-registers arrive about 29 ps after the top's, because the bank's timing view
-gives the top's tree less delay inside the bank than the routed bank takes. In
+propagated. Over the sinks of both levels the core clock's insertion delay at
+SS is 286.5 to 353.0 ps with 36.9 ps of skew (run flat-4). In
 func mode every path between `clk` and `hclk` ends in a two-stage synchronizer
 or in data that a synchronized handshake holds steady, and is bounded to 1.0
 ns.
@@ -86,9 +84,21 @@ tap arrives or a part is in flight in the bank, while a line request or fill of
 the bank is outstanding, and during a core reset. It stays on for 16 cycles
 after a core reset, a flush or the end of a fill. The enable comes straight
 from registers and the tap's valid bit, so a bank is clocked in the cycle that
-ends with its first tap and wake-up costs no cycle. The top's own registers run
-on `clk` without a coarse gate. Finer gates inside each level come from
-synthesis, and 3,270 of the top's 14,729 flops have none (run top-signoff-1).
+ends with its first tap and wake-up costs no cycle.
+
+The front end and the core run on a clock of their own behind one gate at the
+root of their tree (`u_core_gate`). The request input, the miss unit, the
+register side, the synchronizers and the gate control stay on the free
+`clk`. The gate is open while a request is offered (`shd_req_valid`), a fill
+beat arrives (`mem_fill_valid`), the fabric's request toggle changes, or any
+quad, part, fill, miss, LOAD or INVALIDATE is in flight, and for 16 cycles
+after the last of these. It is open during a core reset, in scan shift
+(`scan_en`) and with `test_mode`. Its enable comes from registers and `test_mode`. A
+request is taken by the request input two edges before the front end needs
+its clock, so wake-up costs no cycle: a quad sent after a long idle takes the
+same 33 cycles from acceptance to result as in a warm stream, and the
+workload's cycle counts are unchanged (runs idle-1 and bench-3). Finer gates
+inside each level come from synthesis.
 
 Port timing
 -----------
@@ -172,10 +182,10 @@ shifted by 20 um in x and y, which gives 25 bumps a rail. The drop is limited
 to 3% a rail, shared out as 1% inside a bank and 2% at the top.
 
 ======  ==================  ===================  ======
-rail    bank (run route-4)  top (top-signoff-1)  sum
+rail    bank (signoff-3)    top (signoff-3)      sum
 ======  ==================  ===================  ======
-VDD     0.63%               1.18% (8.25 mV)      1.81%
-VSS     0.42%               0.93% (6.48 mV)      1.35%
+VDD     0.63%               1.21% (8.47 mV)      1.84%
+VSS     0.42%               0.96% (6.71 mV)      1.38%
 ======  ==================  ===================  ======
 
 The drop is static, at 0.70 V and the power of the load window at TT. A sparser
@@ -186,23 +196,23 @@ Power
 
 Power is measured at TT in func mode over two windows of the bench's workload
 run: the load window (4,345 to 5,367 ns) and the idle window (14,805 to 15,804
-ns), in which both clocks run and no request arrives. The whole TMU draws 173.6
-mW over the load window (run top-signoff-1). The four banks take 25.75 mW each
-(run route-4), the top's standard cells 44.77 mW and the top's three memories
-the rest.
+ns), in which both clocks run and no request arrives. The whole TMU draws 173.8
+mW over the load window (run signoff-3). The four banks take 25.75 mW each,
+the top's standard cells about 44.5 mW and the top's three memories the rest.
 
 =========================  ==========  ==========  ======  ========================
 standard cells             load (mW)   idle (mW)   share   run
 =========================  ==========  ==========  ======  ========================
-top                        44.77       20.59       46.0%   top-signoff-1
+top                        44.45       2.97        6.7%    idle-1
 one bank                   8.27        0.02        0.2%    figures-1
-whole unit                 77.87       20.67       26.5%   top-signoff-1
+whole unit                 77.5        3.05        3.9%    idle-1
 =========================  ==========  ==========  ======  ========================
 
 The specification allows the whole unit's standard cells 15% of full load at
-idle, so this is missed. In the idle window the top's clock network still takes
-9.7 mW and its sequential cells 9.8 mW. A bank's memories draw 17.47 mW at load
-and 9.39 mW at idle (run figures-1). Activity comes from a simulation without
+idle. With the core clock gate closed, the top's idle power is the free tree
+that feeds the request input, the register side, the miss unit, the
+synchronizers and the gates (about 1 mW), and leakage. A bank's memories draw
+17.47 mW at load and 9.39 mW at idle (run figures-1). Activity comes from a simulation without
 cell delays, so glitch power is left out, and the memories' power rests on
 their Liberty and the specification's macro figures.
 
@@ -229,16 +239,24 @@ port's driving cell. One set of extraction rules serves every corner.
 ==================  =========  =========  ==============
 frozen build        setup, SS  hold, FF   run
 ==================  =========  =========  ==============
-bank                +27.2 ps   +12.1 ps   bank-signoff-2
-top                 +18.1 ps   +10.3 ps   top-signoff-1
-both levels, flat   +18.0 ps   +10.2 ps   flat-2
+bank                +27.2 ps   +12.1 ps   signoff-3
+top                 +21.9 ps   +11.7 ps   signoff-3
+both levels, flat   +21.7 ps   +11.7 ps   flat-4
 ==================  =========  =========  ==============
 
 The kit update raises the capacitance per unit length by 10% on M2 to M4 and by
 6% on M5 to M7, in the layer RC and in extraction. It also bans the smallest
 clock gate, the full adder and majority cells and every AOI or OAI cell with
-six or more inputs, in all Vt flavours. The ECO build's views and parasitics
-are extracted with the updated rules at the same corners and modes.
+six or more inputs, in all Vt flavours, 19 cells a flavour. The ECO build's
+views and parasitics are extracted with the updated rules at the same corners
+and modes.
+
+==================  =========  =========  ==============
+ECO build           setup, SS  hold, FF   run
+==================  =========  =========  ==============
+bank                +23.2 ps   +12.3 ps   signoff-3
+top                 +18.0 ps   +11.8 ps   eco-2
+==================  =========  =========  ==============
 
 Hand-off views
 --------------
@@ -288,43 +306,40 @@ ECO build
 The ECO build is the frozen layout of each level changed by an ECO for the kit
 update, with a sign-off configuration of its own. Its targets are no banned
 cell at either level and at least 85% of each partition's instances keeping
-their master and location. The bank's pins and outline stay as they are, so the
-top's floorplan stands. The ECO layouts are in `build/eco/` and their sign-off
-runs in `build/signoff/tmu_bank_eco/` and `build/signoff/tmu_eco/`. No figure
-of the ECO build has been measured yet. Before the ECO, neither level holds a
-cell that the update bans (runs route-3 and top-route-3).
+their master and location. The bank's pins and outline stay as they are (its
+abstract is byte for byte the frozen one), so the top's floorplan stands. The
+ECO layouts are in `build/eco/` and their sign-off runs in
+`build/signoff/tmu_bank_eco/` and `build/signoff/tmu_eco/`. No cell that the
+update bans was found at either level, before or after the ECO. The bank kept
+16,290 of its 16,294 cells (4 resized, 1 added, 99.97%) and the top 99.81% (38
+resized, 166 added), runs eco-1 and eco-2. The what-if of run whatif-1 put the
+update's cost at 5.4 ps of setup at the top and 6.1 ps in the bank.
 
 Open items and weaknesses
 -------------------------
 
-- Idle power is missed. The whole unit's standard cells draw 26.5% of full
-  load at idle against 15% (run top-signoff-1). It stands in
-  `signoff/pending`. Closing it needs enables on the top's pipeline registers
-  and a gate on its front and core clock.
-- The top's last whole sign-off run (top-signoff-1) was SIGNOFF OPEN on its
-  size alone, against the size limit of that time. The limit was corrected
-  from the first syntheses, and the size check passes at 77,348 cells (run
-  size-tmu). A whole run of the top on the corrected limits has not been made.
+- Release 1.0 is not made: the release bars have not been run on any
+  configuration.
+- Four mutants survive over all modules at the top. Two only hold a clock
+  gate open, which shows in power and not at the ports; one is proved
+  equivalent by an exhaustive script but not by sign-off; one is not reached
+  by a legal stimulus, by reasoning. Two control survivors stand with their
+  reasoning (run bench-3).
+- The hit latency exceeds 10 cycles while the result side holds the
+  accumulator (result backpressure, or two totals of a ratio that is not a
+  power of two too close for the converter).
 - Timing, power and IR drop that rest on the memories are estimates, because
   the kit has only typical memory views and no memory power figures beyond the
   specification's.
-- Flat timing sees only the top's side of each net on a bank port, because a
-  net on a bank port takes the top's parasitics. The clock net inside the bank
-  is 4 fF.
-- Five mutants survive at the top (run top-signoff-1). By reasoning, not by
-  proof, no legal stimulus reaches two of them. The other three want better
-  tests: one adder bit in a bank lane's colour conversion, and `mergeable` and
-  `fill_done` in the miss and request logic.
-- 1,150 of the 46,022 compare points of the top's register check, in the
+- 1,140 of the 46,041 compare points of the top's register check, in the
   accumulators and the converter, rest on random cycles rather than a proof.
 - Sign-off holds `scan_en` constant in both modes and no capture mode is
   constrained, so the change of `scan_en` between shift and capture is not
   timed.
 - The DRC deck ran on 97 of the die's 484 windows. It judged no violation and
-  left 146,563 markers in 15 rules that stock blocks break too.
-- Global routing of the top left 4 tracks of overflow on 4 edges, which
-  detailed routing closed with no violation (run top-route-3).
-- The scan and reset-from-X simulations ran on the placed netlists, not on
-  the routed ones (run sims-3).
-- Since the top's sign-off run the core's hit-latency assertion waits for a
-  known reset. The change is for simulation and changes no logic.
+  left 147,821 markers in 13 rules that stock blocks break too.
+- Global routing of the top ended with 504 gcell edges over their adjusted
+  capacity by 521 tracks, all with free tracks, and detailed routing left no
+  violation (run top-route-4).
+- The scan and reset-from-X simulations run on the placed netlists, not on
+  the routed ones.

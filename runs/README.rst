@@ -350,3 +350,25 @@ clocks and placement parasitics, so they are estimates.
      - \-
      - 45,959 (die)
      - `eco-2 <eco-2.rst>`_
+   * - signoff-3
+     - 73c9d8e
+     - both, both builds
+     - make signoff, clean checkout: frozen SIGNOFF PASS at both levels, ECO bank SIGNOFF PASS
+     - +0.022 (top), +0.027 (bank)
+     - 0
+     - +0.012
+     - \-
+     - 0
+     - 45,959 (die)
+     - `signoff-3 <signoff-3.rst>`_
+   * - flat-4
+     - fee968d
+     - both
+     - flat timing of signoff-3's frozen runs
+     - +0.022
+     - 0
+     - +0.012
+     - \-
+     - \-
+     - \-
+     - `signoff-3 <signoff-3.rst>`_

@@ -10,20 +10,20 @@ tmu,bench_load_start_ns,4345
 tmu,bench_texels_per_bank,4
 tmu,bench_trilinear_cycles,1023
 tmu,bilinear_rate,1
-tmu,cell_area_um2,14533.1
+tmu,cell_area_um2,14609.4
 tmu,core_area_um2,45958.8
 tmu,die_area_um2,45958.8
-tmu,excepted_endpoints,1446
+tmu,excepted_endpoints,1456
 tmu,exceptions,10
-tmu,hold_slack_ns,0.010265
+tmu,hold_slack_ns,0.011743
 tmu,max_delays_ns,1
 tmu,period_ns,1
-tmu,power_mw,173.633
-tmu,setup_slack_ns,0.0181
-tmu,synth_cells,77348
-tmu,timed_endpoints,63813
+tmu,power_mw,173.82
+tmu,setup_slack_ns,0.021907
+tmu,synth_cells,78077
+tmu,timed_endpoints,63839
 tmu,trilinear_rate,0.999023
-tmu,wire_length_um,648213
+tmu,wire_length_um,654485
 tmu_bank,bench_aniso_cycles,1017
 tmu_bank,bench_bilinear_cycles,1024
 tmu_bank,bench_five_texture_cycles,1024
