@@ -31,8 +31,8 @@ tmu_bank        SIGNOFF PASS, 28 checks
 tmu_bank_eco    SIGNOFF PASS, 29 checks
 tmu             SIGNOFF PASS, 29 checks (ended at 20:49, started 18:38)
 tmu_eco         first start: LVS failed (see below); second start: every
-                finished check passed, and the run had not ended when this
-                was written
+                finished check passed, and the run was stopped at 21:02
+                before it ended
 ==============  ==========================================================
 
 Each whole run was made in both modes at every corner. The check lines of the
@@ -88,8 +88,8 @@ run by hand beside the run from the same checkout, as run flat-4::
     pass slow_func: setup 21.7 hold 30.3 insertion 286.5 to 353.0 skew 36.9 ps
     pass fast_shift: setup 537.8 hold 11.7 insertion 169.1 to 208.2 skew 23.4 ps
 
-Not finished when this was written, and so not measured by this run: the idle
-power of both builds (the power runs of the own checks were still running),
+Stopped at 21:02 before they ended, and so not measured by this run: the idle
+power of both builds (their power runs were stopped),
 the ECO top's whole run, and with it flat timing, IR shares and idle power of
 the ECO build, and the hand-off views. The idle power figure stands from run
 idle-1 on the same RTL (3.9% of full load). The whole run's time is therefore

@@ -13,8 +13,8 @@ and a bank partition, `tmu_bank`, hardened once and placed four times. Two
 builds are delivered: the frozen build on the current kit, and the ECO build,
 the same layouts moved onto the kit update by an ECO. The frozen build is signed off at both levels: the bank's and the top's whole
 sign-off runs are SIGNOFF PASS in both modes at every corner (run signoff-3).
-In the ECO build the bank's run is SIGNOFF PASS, and the top's run was still running when this was written: every check it had finished had
-passed, timing among them, and the ECO kept 99.97% of the bank's cells and
+In the ECO build the bank's run is SIGNOFF PASS, and the top's whole run was stopped at 21:02, before it ended, to free the
+machine: every check it had finished had passed, timing among them, and the ECO kept 99.97% of the bank's cells and
 99.81% of the top's with no banned cell.
 Release 1.0 is not made yet (see "Release").
 
@@ -32,7 +32,7 @@ update's extraction rules.
 | target | specification | frozen build | ECO build | run |
 | --- | --- | --- | --- | --- |
 | sign-off, bank | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 29 checks | signoff-3 |
-| sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | whole run not finished when this was written; its finished checks (24 of them, timing, LVS and the frozen table among them) passed | signoff-3 |
+| sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | whole run stopped before it ended; the 24 checks it had finished (timing, LVS and the frozen table among them) passed | signoff-3 |
 | release bars | SIGNOFF PASS with `--release` | not run | not run | |
 | core clock, bank | 1.0 ns at SS, no negative slack | setup +27.2 ps (SS), hold +12.1 ps (FF) | setup +23.2 ps, hold +12.3 ps | signoff-3 |
 | core clock, top | 1.0 ns at SS, no negative slack | setup +21.9 ps (SS), hold +11.7 ps (FF) | setup +18.0 ps, hold +11.8 ps (run eco-2, the same layout) | signoff-3 |
@@ -117,7 +117,10 @@ The project's own checks are reset from X, scan shift, idle power of the
 whole unit, SLVT share, utilization and channels, flat timing across both
 levels and IR drop against each level's share; on the ECO build also the
 kept instances and the banned cells. `make signoff` runs outside CI. On a
-clean checkout it took more than the session allowed to watch: its four sign-off runs of the frozen build and the bank's ECO ended 2 hours 11 minutes after the start here (run signoff-3), most of it in the four
+clean checkout its sign-off runs of the frozen build and the bank's ECO ended
+2 hours 11 minutes after the start, and the run was stopped at 2 hours 24
+minutes, before its last own checks and the ECO top's run ended (run
+signoff-3). Most of the time goes to the four
 sign-off runs, of which the two chains ran side by side.
 
 `build/` holds every result and is never committed.
@@ -143,7 +146,7 @@ run's figures with the committed record, so they are runs of their own after
 `make signoff` has recorded the four configurations. Release runs of the
 bank's two configurations were started and stopped to free the machine for
 the top's runs, and none has been judged. The frozen build is signed off at
-both levels (run signoff-3, commit 73c9d8e). The ECO build's bank is signed off; its top's whole run had not ended when this was written.
+both levels (run signoff-3, commit 73c9d8e). The ECO build's bank is signed off; its top's whole run was stopped before it ended.
 
 The hand-off views of both builds are written by `make handoff` into
 `build/handoff/`; `runs/handoff-manifest.txt` lists each file with its size
