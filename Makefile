@@ -139,11 +139,19 @@ flat-timing-eco:
 ir-share-eco:
 	python3 scripts/ir_share.py build/signoff/tmu_bank_eco/report.json build/signoff/tmu_eco/report.json
 
-# the release bars on both builds, against the committed record
-.PHONY: release
+# The release bars on both builds, against the committed record. Each build
+# runs its bank, then its top, and the two builds run side by side. A release
+# run has its own folder, so the recorded runs that the top's levels check and
+# the own checks read stay as they are.
+.PHONY: release release-frozen release-eco
+RELEASE_frozen = tmu_bank tmu
+RELEASE_eco = tmu_bank_eco tmu_eco
 release:
-	@status=0; for config in tmu_bank tmu tmu_bank_eco tmu_eco; do \
-		signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/$$config || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 release-frozen release-eco
+
+release-frozen release-eco: release-%:
+	@status=0; for config in $(RELEASE_$*); do \
+		signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --release --out build/release/$$config || status=1; \
 	done; exit $$status
 
 # Everything from a clean checkout: both levels on the current kit and their
