@@ -67,3 +67,29 @@ tmu_bank_eco,setup_slack_ns,0.023172
 tmu_bank_eco,synth_cells,14804
 tmu_bank_eco,timed_endpoints,7891
 tmu_bank_eco,wire_length_um,71940.1
+tmu_eco,aniso_rate,0.993164
+tmu_eco,bench_aniso_cycles,1017
+tmu_eco,bench_bilinear_cycles,1024
+tmu_eco,bench_five_texture_cycles,1024
+tmu_eco,bench_idle_end_ns,15804
+tmu_eco,bench_idle_start_ns,14805
+tmu_eco,bench_load_end_ns,5367
+tmu_eco,bench_load_start_ns,4345
+tmu_eco,bench_texels_per_bank,4
+tmu_eco,bench_trilinear_cycles,1023
+tmu_eco,bilinear_rate,1
+tmu_eco,cell_area_um2,14622.6
+tmu_eco,core_area_um2,45958.8
+tmu_eco,die_area_um2,45958.8
+tmu_eco,eco_kept_share,0.998115
+tmu_eco,excepted_endpoints,1456
+tmu_eco,exceptions,10
+tmu_eco,hold_slack_ns,0.011789
+tmu_eco,max_delays_ns,1
+tmu_eco,period_ns,1
+tmu_eco,power_mw,174.694
+tmu_eco,setup_slack_ns,0.018021
+tmu_eco,synth_cells,78077
+tmu_eco,timed_endpoints,63839
+tmu_eco,trilinear_rate,0.999023
+tmu_eco,wire_length_um,654725
