@@ -372,3 +372,25 @@ clocks and placement parasitics, so they are estimates.
      - \-
      - \-
      - `signoff-3 <signoff-3.rst>`_
+   * - signoff-4
+     - 7b20920
+     - both, both builds
+     - make signoff, clean checkout, 2 h 59 min 41 s: all four configurations SIGNOFF PASS with --record, every own check passed, hand-off written
+     - +0.018 (ECO top), +0.022 (top), +0.023 (ECO bank), +0.027 (bank)
+     - 0
+     - +0.012
+     - \-
+     - 0
+     - 45,959 (die)
+     - `signoff-4 <signoff-4.rst>`_
+   * - release-1
+     - 7b20920 with the record of 53bdca0
+     - both, both builds
+     - signoff run --release on the four configurations: SIGNOFF PASS on all four, record check passed
+     - as signoff-4
+     - 0
+     - as signoff-4
+     - \-
+     - 0
+     - 45,959 (die)
+     - `release-1 <release-1.rst>`_
