@@ -4,7 +4,9 @@ Integration notes
 The TMU is delivered as the top level `tmu` with four copies of the hardened
 bank `tmu_bank` inside it, in two builds. The frozen build is the layout that
 was signed off on the current kit. The ECO build is the same layout moved onto
-the kit update by an ECO. This note gives what a chip integrator needs beyond
+the kit update by an ECO. Release 1.0 is the ECO build, with the frozen build
+beside it; all four sign-off configurations pass the release bars (run
+release-1). This note gives what a chip integrator needs beyond
 the ports and registers of the TMU interface. Each figure names the run that
 made it (see the run records).
 
@@ -181,12 +183,16 @@ VDD bump at (17.19, 17.19) um from the die's lower left corner and the VSS grid
 shifted by 20 um in x and y, which gives 25 bumps a rail. The drop is limited
 to 3% a rail, shared out as 1% inside a bank and 2% at the top.
 
-======  ==================  ===================  ======
-rail    bank (signoff-3)    top (signoff-3)      sum
-======  ==================  ===================  ======
-VDD     0.63%               1.21% (8.47 mV)      1.84%
-VSS     0.42%               0.96% (6.71 mV)      1.38%
-======  ==================  ===================  ======
+=============  ======  ======  ======
+rail, build    bank    top     sum
+=============  ======  ======  ======
+VDD, ECO       0.65%   1.22%   1.87%
+VSS, ECO       0.43%   0.96%   1.39%
+VDD, frozen    0.63%   1.21%   1.84%
+VSS, frozen    0.42%   0.96%   1.38%
+=============  ======  ======  ======
+
+All four from run signoff-4 (the top's VDD drop is 8.55 mV in the ECO build).
 
 The drop is static, at 0.70 V and the power of the load window at TT. A sparser
 feed raises the top's figure, which has the larger share.
@@ -196,23 +202,27 @@ Power
 
 Power is measured at TT in func mode over two windows of the bench's workload
 run: the load window (4,345 to 5,367 ns) and the idle window (14,805 to 15,804
-ns), in which both clocks run and no request arrives. The whole TMU draws 173.8
-mW over the load window (run signoff-3). The four banks take 25.75 mW each,
-the top's standard cells about 44.5 mW and the top's three memories the rest.
+ns), in which both clocks run and no request arrives. The whole TMU draws 174.7
+mW over the load window in the ECO build and 173.8 mW in the frozen build (run
+signoff-4). The four banks take 25.83 mW each (25.75 frozen), the top's
+standard cells about 45.5 mW and the top's three memories the rest.
 
 =========================  ==========  ==========  ======  ========================
-standard cells             load (mW)   idle (mW)   share   run
+standard cells, ECO build  load (mW)   idle (mW)   share   run
 =========================  ==========  ==========  ======  ========================
-top                        44.45       2.97        6.7%    idle-1
-one bank                   8.27        0.02        0.2%    figures-1
-whole unit                 77.5        3.05        3.9%    idle-1
+top                        45.52       3.26        7.2%    signoff-4
+one bank                   8.35        0.02        0.2%    signoff-4
+whole unit                 78.92       3.33        4.2%    signoff-4
 =========================  ==========  ==========  ======  ========================
+
+The frozen build gives 44.95 and 3.22 mW at the top, 8.27 and 0.02 mW in a
+bank, and 4.2% for the whole unit (78.05 and 3.29 mW, run signoff-4).
 
 The specification allows the whole unit's standard cells 15% of full load at
 idle. With the core clock gate closed, the top's idle power is the free tree
 that feeds the request input, the register side, the miss unit, the
 synchronizers and the gates (about 1 mW), and leakage. A bank's memories draw
-17.47 mW at load and 9.39 mW at idle (run figures-1). Activity comes from a simulation without
+17.48 mW at load and about 9.39 mW at idle (runs signoff-4 and figures-1). Activity comes from a simulation without
 cell delays, so glitch power is left out, and the memories' power rests on
 their Liberty and the specification's macro figures.
 
@@ -239,9 +249,9 @@ port's driving cell. One set of extraction rules serves every corner.
 ==================  =========  =========  ==============
 frozen build        setup, SS  hold, FF   run
 ==================  =========  =========  ==============
-bank                +27.2 ps   +12.1 ps   signoff-3
-top                 +21.9 ps   +11.7 ps   signoff-3
-both levels, flat   +21.7 ps   +11.7 ps   flat-4
+bank                +27.2 ps   +12.1 ps   signoff-4
+top                 +21.9 ps   +11.7 ps   signoff-4
+both levels, flat   +21.7 ps   +11.7 ps   signoff-4
 ==================  =========  =========  ==============
 
 The kit update raises the capacitance per unit length by 10% on M2 to M4 and by
@@ -254,9 +264,15 @@ and modes.
 ==================  =========  =========  ==============
 ECO build           setup, SS  hold, FF   run
 ==================  =========  =========  ==============
-bank                +23.2 ps   +12.3 ps   signoff-3
-top                 +18.0 ps   +11.8 ps   eco-2
+bank                +23.2 ps   +12.3 ps   signoff-4
+top                 +18.0 ps   +11.8 ps   signoff-4
+both levels, flat   +17.8 ps   +11.8 ps   signoff-4
 ==================  =========  =========  ==============
+
+Flat clock skew at SS is 37.8 ps with 291.9 to 359.7 ps of insertion in the ECO
+build (36.9 ps, 286.5 to 353.0 ps frozen), against 100 ps and 595 ps. Each
+flat run reads one merged SPEF a corner in which every one of the 2,088 nets
+on the banks' ports carries both its top and its bank side.
 
 Hand-off views
 --------------
@@ -311,15 +327,17 @@ abstract is byte for byte the frozen one), so the top's floorplan stands. The
 ECO layouts are in `build/eco/` and their sign-off runs in
 `build/signoff/tmu_bank_eco/` and `build/signoff/tmu_eco/`. No cell that the
 update bans was found at either level, before or after the ECO. The bank kept
-16,290 of its 16,294 cells (4 resized, 1 added, 99.97%) and the top 99.81% (38
-resized, 166 added), runs eco-1 and eco-2. The what-if of run whatif-1 put the
-update's cost at 5.4 ps of setup at the top and 6.1 ps in the bank.
+16,290 of its 16,294 cells (4 resized, 1 added, 99.97%) and the top 108,050 of
+its 108,088 (38 resized, 166 added, 99.81%), run signoff-4. Both ECO
+configurations are SIGNOFF PASS in their whole runs (signoff-4) and under the
+release bars (release-1). The what-if of run whatif-1 put the update's cost at
+5.4 ps of setup at the top and 6.1 ps in the bank; the signed-off layouts lost
+4.0 ps of setup in the bank and 3.9 ps at the top, and gained 0.1 to 0.2 ps of
+hold.
 
 Open items and weaknesses
 -------------------------
 
-- Release 1.0 is not made: the release bars have not been run on any
-  configuration.
 - Four mutants survive over all modules at the top. Two only hold a clock
   gate open, which shows in power and not at the ports; one is proved
   equivalent by an exhaustive script but not by sign-off; one is not reached

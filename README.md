@@ -11,54 +11,57 @@ RGBA FP16 colors. Misses go out on a 40-bit request port and are filled over a
 It is built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C) as a top level, `tmu`,
 and a bank partition, `tmu_bank`, hardened once and placed four times. Two
 builds are delivered: the frozen build on the current kit, and the ECO build,
-the same layouts moved onto the kit update by an ECO. The frozen build is signed off at both levels: the bank's and the top's whole
-sign-off runs are SIGNOFF PASS in both modes at every corner (run signoff-3).
-In the ECO build the bank's run is SIGNOFF PASS, and the top's whole run was stopped at 21:02, before it ended, to free the
-machine: every check it had finished had passed, timing among them, and the ECO kept 99.97% of the bank's cells and
-99.81% of the top's with no banned cell.
-Release 1.0 is not made yet (see "Release").
+the same layouts moved onto the kit update by an ECO. **Release 1.0** is the
+ECO build, with the frozen build beside it. Both builds are signed off at both
+levels: the four whole sign-off runs are SIGNOFF PASS in both modes at every
+corner (run signoff-4), and the release bars are SIGNOFF PASS on all four (run
+release-1). The ECO kept 99.97% of the bank's instances and 99.81% of the
+top's, with no banned cell at either level.
 
 ![The routed top level: four banks around the spine](runs/tmu_routed.png)
 
 ## Targets and measured results
 
 Each figure names the run (see `runs/README.rst`) and the commit it was made
-at. Run signoff-3 is `make signoff` on a clean checkout of commit 73c9d8e
+at. Run signoff-4 is `make signoff` on a clean checkout of commit 7b20920
 with `build/` empty: both levels from synthesis to GDS, their whole sign-off
-runs, the kit update, the ECO of both levels and its sign-off runs, and the
-project's own checks of both builds. Figures of the ECO build rest on the kit
-update's extraction rules.
+runs, the kit update, the ECO of both levels and its sign-off runs, the
+project's own checks of both builds and the hand-off views. Run release-1 is
+the release bars (`signoff run --release`) on the same clone and build, with
+the record of commit 53bdca0. The released figures are those of the ECO
+build; figures of the ECO build rest on the kit update's extraction rules.
 
-| target | specification | frozen build | ECO build | run |
+| target | specification | released: ECO build | frozen build (pre-ECO) | run |
 | --- | --- | --- | --- | --- |
-| sign-off, bank | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 29 checks | signoff-3 |
-| sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | whole run stopped before it ended; the 24 checks it had finished (timing, LVS and the frozen table among them) passed | signoff-3 |
-| release bars | SIGNOFF PASS with `--release` | not run | not run | |
-| core clock, bank | 1.0 ns at SS, no negative slack | setup +27.2 ps (SS), hold +12.1 ps (FF) | setup +23.2 ps, hold +12.3 ps | signoff-3 |
-| core clock, top | 1.0 ns at SS, no negative slack | setup +21.9 ps (SS), hold +11.7 ps (FF) | setup +18.0 ps, hold +11.8 ps (run eco-2, the same layout) | signoff-3 |
-| flat timing, both levels | no negative slack, every corner and mode | setup +21.7 ps (SS func), hold +11.7 ps (FF), in every corner and mode (run flat-4) | not run: it reads the top's ECO sign-off run | signoff-3 |
-| core skew, insertion delay | 100 ps, 595 ps, flat | flat at SS: 36.9 ps skew, 286.5 to 353.0 ps insertion (run flat-4) | not run | signoff-3 |
-| clock inside the bank | about 250 ps of the 595 ps insertion | 130 ps latency, 18.8 ps skew at SS | 133 ps, 18.9 ps | signoff-3 |
-| static IR drop | 3% a rail: bank 1%, top 2% | VDD: bank 0.63%, top 1.21%, sum 1.84%; VSS: 0.42%, 0.96%, sum 1.38% (bumps as in the plan's "Power grid") | bank 0.65% (VDD); top not finished | signoff-3 |
-| idle power | at most 15% of full load | whole unit 3.9% (top's cells 6.7%, bank 0.2%), run idle-1 at the same RTL; the run signoff-3 figure had not finished | not run | signoff-3 |
-| bilinear rate | 1 quad a cycle | 1024 cycles for 1024 quads | same bench | signoff-3 (bench) |
-| trilinear rate | 1 quad in 2 cycles | 1023 cycles for 512 quads (ideal 1023) | same bench | signoff-3 (bench) |
-| anisotropic rate | 2N cycles for N:1 | 1017 cycles for 128 quads at 4:1 (ideal 1017) | same bench | signoff-3 (bench) |
-| five textures in turn | 1 quad a cycle | 1024 cycles for 1024 quads | same bench | signoff-3 (bench) |
-| texels weighted a bank a cycle | 2 to 4 | 4 | 4 | signoff-3 (bench) |
-| hit latency | at most 10 cycles | 10 by the pipeline's registers, held by assertions in every bench run while the result side does not hold the accumulator | same RTL | plan, "Hit latency"; bench-3 |
-| bank starting utilization | 54% | 54% by the outline script | same outline | place-1 |
-| channels between partitions | at most 12 um | 11.88 um | same floorplan | place-4, signoff-3 |
-| SLVT share | at most 28% at every level | 6.0% (bank, routed), 9.6% (top, routed) | 6.0%, 9.6% | signoff-3 |
-| cells the kit update bans | none after the ECO | 0 at both levels: synthesis bars them from the first synthesis on | 0 at both levels, against the 57 cells of the generated list | signoff-3 |
-| kept instances | at least 85% of each partition's | | bank 99.97% (4 resized, 1 added of 16,294), top 99.81% | signoff-3 |
-| bank cells | about 15,000 (30,000 allowed) | 14,804 in synthesis, 16,291 placed | 16,292 placed | signoff-3 |
-| top cells | about 77,000 (154,000 allowed) | 78,077 in synthesis, 108,081 placed | | signoff-3 |
-| whole unit in synthesis | about 137,000 | 137,293: the top 78,077 and four banks of 14,804 | | signoff-3 |
-| coverage of the RTL | 90% of lines and branches | 98.6% of lines, 97.6% of branches (top bench) | same RTL | signoff-3 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20 (top), 30 of 30 and 19 of 20 (bank) | same RTL | signoff-3 |
-| scan | full scan, every chain shifts | one chain of 21,639 flops through the top and the four banks, and the bank's 1,726, shift | same chains | signoff-3 |
-| outline | at most 5,330 um2 (bank) and 45,960 um2 (top) | bank 60.912 x 87.48 um (5,328.6 um2), top 214.38 um square (45,958.8 um2) | unchanged | signoff-3 |
+| sign-off, bank | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 28 checks | signoff-4 |
+| sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 29 checks | signoff-4 |
+| release bars, bank | SIGNOFF PASS with `--release` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 29 checks | release-1 |
+| release bars, top | SIGNOFF PASS with `--release` | **SIGNOFF PASS**, 31 checks | **SIGNOFF PASS**, 30 checks | release-1 |
+| core clock, bank | 1.0 ns at SS, no negative slack | setup +23.2 ps (SS), hold +12.3 ps (FF) | setup +27.2 ps, hold +12.1 ps | signoff-4 |
+| core clock, top | 1.0 ns at SS, no negative slack | setup +18.0 ps (SS), hold +11.8 ps (FF) | setup +21.9 ps, hold +11.7 ps | signoff-4 |
+| flat timing, both levels | no negative slack, every corner and mode | setup +17.8 ps (SS func), hold +11.8 ps (FF), every corner and mode passes | setup +21.7 ps, hold +11.7 ps | signoff-4 |
+| core skew, insertion delay | 100 ps, 595 ps, flat | flat at SS: 37.8 ps skew, 291.9 to 359.7 ps insertion | 36.9 ps, 286.5 to 353.0 ps | signoff-4 |
+| clock inside the bank | about 250 ps of the 595 ps insertion | 133 ps latency, 18.9 ps skew at SS | 130 ps, 18.8 ps | signoff-4 |
+| static IR drop | 3% a rail: bank 1%, top 2% | VDD: bank 0.65%, top 1.22%, sum 1.87%; VSS: 0.43%, 0.96%, sum 1.39% (bumps as in the plan's "Power grid") | VDD: 0.63%, 1.21%, sum 1.84%; VSS: 0.42%, 0.96%, sum 1.38% | signoff-4 |
+| idle power | at most 15% of full load | whole unit 4.2% (3.33 of 78.92 mW of standard-cell power; top's cells 7.2%, bank 0.2%) | 4.2% (3.29 of 78.05 mW) | signoff-4 |
+| bilinear rate | 1 quad a cycle | 1024 cycles for 1024 quads | same bench | signoff-4 (bench) |
+| trilinear rate | 1 quad in 2 cycles | 1023 cycles for 512 quads (ideal 1023) | same bench | signoff-4 (bench) |
+| anisotropic rate | 2N cycles for N:1 | 1017 cycles for 128 quads at 4:1 (ideal 1017) | same bench | signoff-4 (bench) |
+| five textures in turn | 1 quad a cycle | 1024 cycles for 1024 quads | same bench | signoff-4 (bench) |
+| texels weighted a bank a cycle | 2 to 4 | 4 | 4 | signoff-4 (bench) |
+| hit latency | at most 10 cycles | 10 by the pipeline's registers, held by assertions in every bench run while the result side does not hold the accumulator; no bench prints the figure (see "Open items") | same RTL | plan, "Hit latency"; bench-3 |
+| bank starting utilization | 54% | same outline | 54% by the outline script | place-1 |
+| channels between partitions | at most 12 um | same floorplan | 11.88 um | place-4, signoff-4 |
+| SLVT share | at most 28% at every level | 6.0% (bank, routed), 9.6% (top, routed) | 6.0%, 9.6% | signoff-4 |
+| cells the kit update bans | none after the ECO | 0 at both levels, against the 57 cells of the generated list | 0 at both levels: synthesis bars them from the first synthesis on | signoff-4 |
+| kept instances | at least 85% of each partition's | bank 99.97% (4 resized, 1 added of 16,294), top 99.81% (38 resized, 166 added of 108,088) | | signoff-4 |
+| bank cells | about 15,000 (30,000 allowed) | 16,292 placed | 14,804 in synthesis, 16,291 placed | signoff-4 |
+| top cells | about 77,000 (154,000 allowed) | 108,247 placed | 78,077 in synthesis, 108,081 placed | signoff-4 |
+| whole unit in synthesis | about 137,000 | same netlists | 137,293: the top 78,077 and four banks of 14,804 | signoff-4 |
+| coverage of the RTL | 90% of lines and branches | same RTL | 98.6% of lines, 97.6% of branches (top bench) | signoff-4 |
+| mutants | 26 of 30, 14 of 20 in control | same RTL | 26 of 30 and 18 of 20 (top), 30 of 30 and 19 of 20 (bank) | signoff-4 |
+| scan | full scan, every chain shifts | same chains | one chain of 21,639 flops through the top and the four banks, and the bank's 1,726, shift | signoff-4 |
+| outline | at most 5,330 um2 (bank) and 45,960 um2 (top) | unchanged | bank 60.912 x 87.48 um (5,328.6 um2), top 214.38 um square (45,958.8 um2) | signoff-4 |
 
 ## Layout
 
@@ -117,11 +120,11 @@ The project's own checks are reset from X, scan shift, idle power of the
 whole unit, SLVT share, utilization and channels, flat timing across both
 levels and IR drop against each level's share; on the ECO build also the
 kept instances and the banned cells. `make signoff` runs outside CI. On a
-clean checkout its sign-off runs of the frozen build and the bank's ECO ended
-2 hours 11 minutes after the start, and the run was stopped at 2 hours 24
-minutes, before its last own checks and the ECO top's run ended (run
-signoff-3). Most of the time goes to the four
-sign-off runs, of which the two chains ran side by side.
+clean checkout with `build/` empty it took 2 hours 59 minutes 41 seconds on
+15 cores and ended with every sign-off run SIGNOFF PASS and every own check
+passed (run signoff-4). Most of the time goes to the two tops' sign-off runs
+(their DRC alone about 90 minutes each); the frozen and ECO chains run side by
+side. `make release` then takes about 2 hours 15 minutes more (run release-1).
 
 `build/` holds every result and is never committed.
 
@@ -141,13 +144,60 @@ freeze. The ECO changes no RTL.
 
 ## Release
 
-Release 1.0 is not made yet. The release bars (`make release`) compare each
-run's figures with the committed record, so they are runs of their own after
-`make signoff` has recorded the four configurations. Release runs of the
-bank's two configurations were started and stopped to free the machine for
-the top's runs, and none has been judged. The frozen build is signed off at
-both levels (run signoff-3, commit 73c9d8e). The ECO build's bank is signed off; its top's whole run was stopped before it ended.
+**Release 1.0 is commit 53bdca0.** It is the ECO build on the kit update, with
+the frozen build on the current kit beside it, both made by `make signoff`
+from that commit's files. The release runs (run release-1) ran on a clean
+clone of commit 7b20920 with the record that commit 53bdca0 adds; the two
+commits differ only in that record and in the make target that starts the
+release runs side by side, so the released design, constraints and flow are
+those of both.
+
+| configuration | whole run, `--record` (signoff-4) | release bars, `--release` (release-1) |
+| --- | --- | --- |
+| `tmu_bank` (frozen) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
+| `tmu` (frozen) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| `tmu_bank_eco` (released) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| `tmu_eco` (released) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+
+The release bars add the record check: each run's main figures lie within 2%
+of the committed record (a slack within 2% of the period). Nothing was open
+in any configuration: the pending list is empty.
+
+Released figures (ECO build, run signoff-4): setup +23.2 ps in the bank and
++18.0 ps at the top at SS, hold +12.3 and +11.8 ps at FF, flat +17.8 and
++11.8 ps; IR drop 1.87% (VDD) and 1.39% (VSS) of the 3% a rail; 174.7 mW at
+full load and 4.2% of the standard cells' load power at idle; no banned cell;
+99.97% of the bank's and 99.81% of the top's instances kept. The frozen
+figures are beside them in the targets table.
 
 The hand-off views of both builds are written by `make handoff` into
-`build/handoff/`; `runs/handoff-manifest.txt` lists each file with its size
-and checksum. `doc/integration.rst` gives what a chip integration team needs.
+`build/handoff/`: both levels' routed databases, GDS, DEF and scan netlists,
+the bank's LEF and Liberty for each corner, SPEF for each corner, the SDC of
+each mode and corner, and the power and IR reports. `runs/handoff-manifest.txt`
+lists each of the 84 files with its size and checksum (run signoff-4).
+`doc/integration.rst` gives what a chip integration team needs.
+
+## Open items
+
+- The hit latency has no printed figure. Sign-off's design rules allow no
+  system task in the RTL, and the bench sees only the ports, so the
+  `FIGURE hit_latency_cycles` line is not printed. Assertions in the core
+  hold the chain of ten registers in every bench run, but the accumulate
+  waits longer while the result side holds it (backpressure, or two slow
+  totals too close for the converter).
+- Six mutants survive at the top (26 of 30 killed, 18 of 20 in control): two
+  only hold a clock gate open (power only; an assertion catches one of them,
+  but mutant runs leave assertions out); bit 5 of a lane adder, equivalent by
+  an exhaustive script of the project though sign-off's own proof did not
+  finish; `!rst_n` in a bank gate's enable, unreachable by reasoning, not
+  proof; and `mergeable` and `fill_done` in control, with their reasoning in
+  run bench-3.
+- The DRC deck ran on 97 of the top's 484 windows (sign-off's default draw).
+- Global routing of the top ends 504 gcell edges over their adjusted
+  capacity, all with free tracks; detailed routing leaves no violation.
+- Timing, power and IR drop through the memories are estimates: the kit has
+  only typical memory views.
+- The kit's extraction rules are the same at every corner, and the kit
+  update raises them alike, so each level's three SPEF files carry equal
+  parasitics in both builds (they differ only in their date line in the ECO
+  build).
