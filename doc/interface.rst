@@ -115,7 +115,8 @@ port               dir   width  description
 =================  ====  =====  ==============================================
 
 Address bits [31:8] are ignored. A transfer other than 32 bits, or to an
-offset that is not word-aligned or lies beyond 0x24, gets an ERROR response.
+offset that is not word-aligned or lies beyond 0x24 (0x28 from release 1.1 on),
+gets an ERROR response.
 Writes to read-only registers are ignored with an OKAY response.
 
 Registers
@@ -134,11 +135,21 @@ offset   name             access  domain    description
 0x1C     FILL_DROPPED     RO      core      fill beats that matched no request, 32-bit count
 0x20     QUADS            RO      core      results returned, 32-bit count
 0x24     LINE_MISSES      RO      core      line requests sent, 32-bit count
+0x28     CONTROL          RW      fabric    bit 0 MIRROR_ENABLE, bits [31:1] read as 0 (release 1.1)
 =======  ===============  ======  ========  ======================================================
 
 The four base registers are shadow copies in the fabric domain. The core works
 from its own copies, which only a LOAD command changes. A fabric reset clears
 the shadow copies and leaves the core's copies and the core untouched.
+
+CONTROL, added in release 1.1, is a shadow register of the same kind. Writes to
+bits [31:1] are ignored. A write while BUSY is high gets an ERROR response and
+changes nothing, as for a base register. A read returns the shadow value with
+an OKAY response, also while BUSY is high and during a core reset. The core
+keeps its own MIRROR_ENABLE, which LOAD copies from the shadow together with
+the four bases and through the same handshake. A CONTROL write therefore has no
+effect on filtering until the next LOAD has finished. INVALIDATE leaves the
+core's MIRROR_ENABLE as it is.
 
 COMMAND starts a command in the core and sets BUSY, which clears when the core
 has finished it. LOAD first stops accepting requests and waits until every
@@ -169,8 +180,8 @@ Resets
 ============  ==========================================  ==============================================
 reset         minimum length                              effect
 ============  ==========================================  ==============================================
-`rst_n`       64 `clk` cycles and 8 `hclk` cycles         clears the core, the banks, all valid bits, the fill buffer, credits, counters and the core bases
-`hresetn`     8 `hclk` cycles and 16 `clk` cycles         clears the AHB slave and the shadow bases; the core keeps running
+`rst_n`       64 `clk` cycles and 8 `hclk` cycles         clears the core, the banks, all valid bits, the fill buffer, credits, counters and the core bases, and from release 1.1 the core's MIRROR_ENABLE
+`hresetn`     8 `hclk` cycles and 16 `clk` cycles         clears the AHB slave and the shadow bases, and from release 1.1 CONTROL; the core keeps running
 ============  ==========================================  ==============================================
 
 Both clocks must run during either reset. A reset may be asserted at any time
@@ -205,9 +216,26 @@ a descriptor miss behind a hit                        requests are taken in orde
 a descriptor miss with a line fill outstanding        order of the two memory requests is free
 AHB access during a core reset                        ERROR for a core-domain register; fabric registers answer
 AHB base write during a LOAD                          ERROR, nothing written
+AHB CONTROL write during a LOAD (release 1.1)         ERROR, nothing written
 fill beat with no outstanding tag                     dropped, counted, credit returned
 result not taken (`shd_rsp_ready` low)                results wait in request order; no result is lost
 ====================================================  ================================================
+
+Descriptor bits of release 1.1
+------------------------------
+
+Release 1.1 gives two descriptor bits a meaning. The other fields are listed
+in the TMU specification, section Descriptors.
+
+=====  ==========  ====================================================================
+bit    field       meaning
+=====  ==========  ====================================================================
+53     `mirror_u`  mirrored repeat along u when `clamp_u` is 0 and MIRROR_ENABLE is 1
+54     `mirror_v`  mirrored repeat along v when `clamp_v` is 0 and MIRROR_ENABLE is 1
+=====  ==========  ====================================================================
+
+Both bits are ignored while the core's MIRROR_ENABLE is 0, so every 1.0
+descriptor then gives its 1.0 results, whatever these bits hold.
 
 Bank partition ports
 --------------------

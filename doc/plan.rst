@@ -69,6 +69,9 @@ Each pixel's coordinate is then reduced for its wrap mode:
 - repeat: Xr = X mod 2^(log_width + 8), in [0, W * 256);
 - clamp: Xr = X saturated to the signed 22-bit range [-2^21, 2^21 - 1].
 
+Release 1.1 adds mirrored repeat as a third mode (section Release 1.1:
+mirrored repeat).
+
 Level of detail
 ~~~~~~~~~~~~~~~
 
@@ -138,7 +141,8 @@ clamp: bank = (x mod 2) + 2 (y mod 2). A pixel's four taps are therefore always
 in four different banks, and lane j of every bank carries pixel j at T = 4.
 
 The level size is wl = max(1, W >> l) and hl = max(1, H >> l). Repeat reduces a
-coordinate modulo wl. Clamp limits it to [0, wl - 1].
+coordinate modulo wl. Clamp limits it to [0, wl - 1]. The fold of mirrored
+repeat is given in section Release 1.1: mirrored repeat.
 
 Bilinear weights
 ~~~~~~~~~~~~~~~~
@@ -149,6 +153,81 @@ With a = 256 - fu and b = fu, the weights are
     w(x0 + 1, y0) = (b * (256 - fv) + 128) >> 8      w(x0 + 1, y0 + 1) = b - w(x0 + 1, y0)
 
 so the four weights of a pixel always sum to exactly 256.
+
+Release 1.1: mirrored repeat
+----------------------------
+
+Release 1.1 adds mirrored repeat as a third wrap mode. Along a mirrored axis
+every second copy of the texture is reflected, so the columns of a level of
+width wl run 0, 1, ..., wl - 1, wl - 1, ..., 1, 0 with a period of 2 wl, on
+both sides of zero. Clamp and repeat are unchanged from release 1.0.
+
+Selection
+~~~~~~~~~
+
+The mode of u is selected by the 1.0 bit `clamp_u` and by bit 53, `mirror_u`,
+and the mode of v by `clamp_v` and bit 54, `mirror_v`. Release 1.0 ignores
+bits 53 and 54, and its software may leave any value there, so the two bits
+act only while the core's copy of MIRROR_ENABLE is 1. MIRROR_ENABLE is bit 0
+of the CONTROL register and reaches the core only with a LOAD (Interface of
+the TMU, section Registers).
+
+=========  ==========  =============  ===============
+`clamp_u`  `mirror_u`  MIRROR_ENABLE  wrap mode of u
+=========  ==========  =============  ===============
+1          any         any            clamp to edge
+0          1           1              mirrored repeat
+0          1           0              repeat
+0          0           any            repeat
+=========  ==========  =============  ===============
+
+With MIRROR_ENABLE at 0 every descriptor gives exactly its 1.0 results.
+
+Front end
+~~~~~~~~~
+
+A mirrored coordinate is reduced to
+
+    Xr = the low log_width + 9 bits of X, read as a two's complement number
+
+which is sign-extended to the 22 bits of the position. Xr lies in
+[-W * 256, W * 256) and differs from X by a multiple of the period 2W * 256.
+Y is reduced with `log_height` in the same way.
+
+The signed range keeps room for the probe offsets, because P_p = Xr_p + o_0
+saturates at 22 bits. At log_width 12 a repeat position is below 2^20, so
+offsets of up to 2^20 reach at most 2^21 - 1. A signed mirror position is
+at most 2^20 in magnitude and leaves the same room in both directions. A mirror
+position held in [0, 2W * 256) would saturate near the seam: X = 2,096,952
+with o_0 = +384 (a 4:1 quad whose major axis is -1024 along u) gives P =
+2,097,151, where the signed form gives 184 and probe 0 reads columns 0 and 1
+with fu = 56.
+
+Taps
+~~~~
+
+The tap column x is computed from P and Delta exactly as in release 1.0,
+before any wrap. At level l a mirrored axis maps it to
+
+    x' = x mod 2wl, with 0 <= x' < 2wl
+
+    column = x' when x' < wl, else 2wl - 1 - x'
+
+Rows are folded with hl in the same way. Since Xr and X differ by a multiple
+of 2W * 256, every level folds exactly as it would from X itself.
+
+Unchanged
+~~~~~~~~~
+
+Derivatives, level of detail, anisotropy, probe steps and offsets, weights,
+tap queue entries and the memory layout are as in release 1.0. The bank
+still comes from the parity of the tap coordinates before the fold, so at a
+seam two taps of one pixel can name the same texel from two banks, as they
+can under clamp (x0 = -1 and x0 + 1 = 0 both read column 0). A group whose
+taps need more than one line in a bank, or two words of one data macro, is
+split as in release 1.0, and conflict-free mirror quads keep the stated rates
+of one cycle per group. The fold lies in the tap address path ahead of the
+scheduler, so the hit latency stays 10 cycles.
 
 Memory layout
 -------------
@@ -263,6 +342,9 @@ bits       field            meaning
 63:56      `lod_bias`       signed, 4 integer and 4 fraction bits
 255:64     reserved         ignored
 =========  ===============  ===============================================================
+
+Release 1.1 gives bits 53 and 54 a meaning (section Release 1.1: mirrored
+repeat, and Interface of the TMU, section Descriptor bits of release 1.1).
 
 Tap queue entries
 -----------------
