@@ -6,6 +6,7 @@ import hashlib
 import json
 import re
 import shutil
+import struct
 import sys
 from pathlib import Path
 
@@ -13,6 +14,13 @@ CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
 VIEW_CORNERS = ("slow", "typical", "fast")
 CHUNK = 1 << 22
+
+# one date for every stamp in the copies
+GDS_DATE = struct.pack(">12h", 2000, 1, 1, 0, 0, 0, 2000, 1, 1, 0, 0, 0)
+SPEF_DATE = b'*DATE "00:00:00 Saturday January 01, 2000"'
+SDC_DATE = b"# Sat Jan  1 00:00:00 2000"
+BGNLIB, ENDLIB, BGNSTR = 1, 4, 5
+RUN_TIMES = ("rtl_simulation_s",)
 
 # where each build keeps its layouts, the bank's views and its sign-off runs
 BUILDS = {
@@ -158,19 +166,107 @@ def check_text(build, level, root, paths, errors):
     print(f"{build} {level}: {scan:,} scan flops, {other} other flops or latches")
 
 
-def copy(source, target):
-    """Copies a file and returns its size and the checksum of the copy."""
+def normalise_gds(data):
+    """Sets the dates of the library and of each structure, and returns how many were set."""
+    position = count = 0
+    while position + 4 <= len(data):
+        length = data[position] << 8 | data[position + 1]
+        record = data[position + 2]
+        if length < 4 or position + length > len(data):
+            raise ValueError(f"the GDS record at byte {position} is cut off")
+        if record in (BGNLIB, BGNSTR):
+            if length != 4 + len(GDS_DATE):
+                raise ValueError(f"the GDS record at byte {position} holds {length - 4} bytes of dates, not 24")
+            data[position + 4:position + length] = GDS_DATE
+            count += 1
+        position += length
+        if record == ENDLIB:
+            break
+    else:
+        raise ValueError("the GDS has no ENDLIB record")
+    if any(data[position:]):
+        raise ValueError(f"the GDS goes on after ENDLIB at byte {position}")
+    return count
+
+
+def normalise_spef(data):
+    """Sets the date of the header."""
+    header = data.find(b"*NAME_MAP")
+    date = re.compile(rb'^\*DATE[ \t]+"[^"\n]*"[ \t]*\r?$', re.M)
+    match = date.search(data, 0, header if header >= 0 else len(data))
+    if not match:
+        return data, 0
+    return data[:match.start()] + SPEF_DATE + data[match.end():], 1
+
+
+def normalise_sdc(data):
+    """Sets the date line that write_sdc puts under its banner unless it is given -no_timestamp."""
+    head = re.match(rb"(#[^\n]*\n)*", data).end()
+    date = re.compile(rb"^# \w{3} \w{3} [ \d]\d \d\d:\d\d:\d\d \d{4}$", re.M)
+    dated, count = date.subn(SDC_DATE, data[:head])
+    return dated + data[head:], min(count, 1)
+
+
+def portable(value, places):
+    if isinstance(value, dict):
+        return {key: portable(item, places) for key, item in value.items()}
+    if isinstance(value, list):
+        return [portable(item, places) for item in value]
+    if isinstance(value, str):
+        for prefix, name in places:
+            value = value.replace(prefix, name)
+    return value
+
+
+def normalise_report(data, places, copies):
+    """Drops the run times and absolute paths of a sign-off report, and names the copies of its inputs."""
+    text = data.decode()
+    report = json.loads(text)
+    if json.dumps(report, indent=1) + "\n" != text:
+        raise ValueError("the report is not laid out as json.dumps(indent=1) writes it, so it can't be rewritten as it is")
+    for check in report["checks"].values():
+        check["seconds"] = None
+        for name in RUN_TIMES:
+            if name in check.get("figures", {}):
+                check["figures"][name]["value"] = None
+    for name in RUN_TIMES:
+        if name in report["figures"]:
+            report["figures"][name] = None
+
+    # an input with a date must be a file handed off before this report
+    for name, digest in report["inputs"].items():
+        if name.endswith((".gds", ".spef", "report.json")) and digest not in copies:
+            raise ValueError(f"its input {name} carries a date and was not handed off before it")
+    report["inputs"] = {name: copies.get(digest, digest) for name, digest in report["inputs"].items()}
+    report = portable(report, places)
+    return (json.dumps(report, indent=1) + "\n").encode(), 1
+
+
+def copy(source, target, places, copies):
+    """Copies a file with its dates fixed, and returns its size, the checksum of the copy and
+    the number of dated records that were set."""
     target.parent.mkdir(parents=True, exist_ok=True)
-    digest = hashlib.sha256()
-    size = 0
-    with open(source, "rb") as src, open(target, "wb") as dst:
-        while block := src.read(CHUNK):
-            digest.update(block)
-            dst.write(block)
-            size += len(block)
-    if size != source.stat().st_size:
-        raise OSError(f"{source} changed while it was copied")
-    return size, digest.hexdigest()
+    data = bytearray(source.read_bytes())
+    if len(data) != source.stat().st_size:
+        raise OSError(f"{source} changed while it was read")
+    original = hashlib.sha256(data).hexdigest()
+    try:
+        if target.suffix == ".gds":
+            changed = normalise_gds(data)
+        elif target.suffix == ".spef":
+            data, changed = normalise_spef(bytes(data))
+        elif target.suffix == ".sdc":
+            data, changed = normalise_sdc(bytes(data))
+        elif target.name.endswith("_signoff.json"):
+            data, changed = normalise_report(bytes(data), places, copies)
+        else:
+            changed = 0
+    except (ValueError, KeyError, UnicodeDecodeError) as error:
+        raise ValueError(f"{source}: {error}") from error
+    target.write_bytes(data)
+    digest = hashlib.sha256(data).hexdigest()
+    copies[original] = digest
+    return len(data), digest, changed
 
 
 def main():
@@ -213,7 +309,7 @@ def main():
         reads = {}
         for level, paths in BUILDS[build].items():
             reads[level], verdict = check_run(build, level, paths, root, errors)
-            verdicts[(build, level)] = (root / paths["run"], verdict)
+            verdicts[(build, level)] = (f"build/{paths['run']}", verdict)
             check_text(build, level, root, paths, errors)
         if reads["tmu"] is not None:
             check_bank_views(build, reads["tmu"], BUILDS[build]["tmu_bank"], root, errors)
@@ -223,22 +319,55 @@ def main():
             print(f"  {line}")
         sys.exit(1)
 
+    # absolute paths in the reports, longest first
+    places = {f"{Path.cwd().resolve()}/": "", f"{root.absolute()}/": "build/", f"{root.resolve()}/": "build/"}
+    for build in builds:
+        for paths in BUILDS[build].values():
+            places[f"{(root / paths['run']).resolve()}/"] = f"build/{paths['run']}/"
+    places = sorted(places.items(), key=lambda item: -len(item[0]))
+
     # each build's folder is emptied first, and the manifest comes last
     out.mkdir(parents=True, exist_ok=True)
     rows = []
+    copies = {}
+    kinds = {kind: [0, 0, 0] for kind in (".gds", ".spef", ".sdc", ".json")}
     for build in builds:
         folder = out / build
         if folder.exists():
             shutil.rmtree(folder)
         for source, name in plan[build]:
-            size, digest = copy(source, folder / name)
+            try:
+                size, digest, changed = copy(source, folder / name, places, copies)
+            except (OSError, ValueError) as error:
+                sys.exit(f"FAIL: {error}")
             rows.append((digest, size, f"{build}/{name}"))
+            if Path(name).suffix in kinds:
+                counts = kinds[Path(name).suffix]
+                counts[0] += 1
+                counts[1] += changed > 0
+                counts[2] += changed
         print(f"{build}: {len(plan[build])} files in {folder}")
+
+    def share(kind):
+        return f"in {kinds[kind][1]} of {kinds[kind][0]} files"
 
     lines = [f"# generated by scripts/handoff.py through {args.target}, builds: {' '.join(builds)}; do not edit",
              "# sha256, size in bytes, path under build/handoff"]
     for (build, level), (run, verdict) in verdicts.items():
         lines.append(f"# {build} {level}: sign-off run {run}, SIGNOFF {verdict}")
+    lines += [
+        "# fixed in the copies so that a rebuild of the same commit gives the same checksums (the files under build/ keep theirs):",
+        f"#   GDS: the dates of BGNLIB and of every BGNSTR set to 2000-01-01 00:00:00, {share('.gds')} ({kinds['.gds'][2]} records)",
+        f"#   SPEF: the *DATE line set to 00:00:00 Saturday January 01, 2000, {share('.spef')}",
+        f"#   SDC: the date line that write_sdc adds without -no_timestamp, set to Sat Jan  1 00:00:00 2000, {share('.sdc')}",
+        "#   sign-off reports: the seconds of each check and the simulator's run time (rtl_simulation_s) set to null,"
+        " absolute paths of the build and the checkout made relative, and the checksum of each input handed off here"
+        f" replaced by that of its copy, {share('.json')}",
+        "# copied as they are: databases, DEF, netlists, LEF, Liberty, power and IR reports, which hold no date,"
+        " run time, host name or absolute path",
+        "# still differ between rebuilds by design: none (a database holds no time stamp, and one written again"
+        " from the same layout at another time was byte for byte the same)",
+    ]
     lines += [f"{digest}  {size:>12}  {path}" for digest, size, path in rows]
     text = "\n".join(lines) + "\n"
     (out / "MANIFEST.txt").write_text(text)
