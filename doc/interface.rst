@@ -149,7 +149,9 @@ an OKAY response, also while BUSY is high and during a core reset. The core
 keeps its own MIRROR_ENABLE, which LOAD copies from the shadow together with
 the four bases and through the same handshake. A CONTROL write therefore has no
 effect on filtering until the next LOAD has finished. INVALIDATE leaves the
-core's MIRROR_ENABLE as it is.
+core's MIRROR_ENABLE as it is. A core reset clears it, and since the core takes
+no request after a core reset until a LOAD has copied CONTROL again, the
+cleared value is never seen at the ports.
 
 COMMAND starts a command in the core and sets BUSY, which clears when the core
 has finished it. LOAD first stops accepting requests and waits until every

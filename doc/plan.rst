@@ -460,6 +460,31 @@ that is not a power of two come closer than the converter's multipliers
 allow. A hit in flight then takes more than 10 cycles, so the figure holds
 for a pipeline that is not held from the result side.
 
+At the ports, an isolated bilinear hit whose quad takes a short header and
+meets no conflict returns its result 32 cycles after its request transfer:
+32 edges from the edge that takes the request to the edge that raises
+`shd_rsp_valid`. The 10 edges above sit between two fixed runs of stages:
+
+=========  =====================================================================
+edges      loaded
+=========  =====================================================================
+-15        request input skid entry, descriptor cache read (the request edge)
+-14        request input output register
+-13 to -7  front end stages r0, r1, r2, r3, r4, f and e
+-6, -5     tap queue write and read
+-4         expander output register
+-3 to -1   address generator stages ra, rb and out
+0          scheduler output register
+11 to 16   converter stages r1 to r5 and its output register
+17         result buffer output register (`shd_rsp_valid` rises)
+=========  =====================================================================
+
+From release 1.1 the testbench measures that isolated hit at the ports and
+prints the figure `hit_latency_cycles` as its latency less 15 and less 7.
+A long header, a trilinear group or result backpressure adds cycles outside
+the 10, so only such a quad gives the figure, and the assertions hold the 10
+in every run.
+
 Clocks, resets and modes
 ------------------------
 
