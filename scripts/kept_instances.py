@@ -9,6 +9,10 @@ changed, so the share is kept cells over the start's cells and the added ones.
 
     kept_instances.py --min 85 tmu_bank=build/tmu_bank/final.def:build/eco/tmu_bank/final.def
     kept_instances.py --plant OUT.def START.def FINAL.def
+    kept_instances.py --changed OUT.txt NAME=START.def:FINAL.def
+
+--changed also writes the names of the added, resized and moved cells, each
+with its kind, for a picture that marks them.
 
 --plant writes a copy of FINAL.def in which every fifth counted cell sits one
 site to the right, a layout that the check must fail.
@@ -95,6 +99,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--min", type=float, default=85.0, help="least share kept, in percent")
     parser.add_argument("--plant", metavar="OUT", help="write a copy of FINAL with moved cells")
+    parser.add_argument("--changed", metavar="OUT", help="write the added, resized and moved cells of the one level given")
     parser.add_argument("levels", nargs="+")
     args = parser.parse_args()
 
@@ -109,7 +114,17 @@ def main():
         start_path, _, final_path = paths.partition(":")
         if not start_path or not final_path:
             raise SystemExit(f"{level}: give NAME=START.def:FINAL.def")
-        figures = compare(read_def(start_path), read_def(final_path))
+        start, final = read_def(start_path), read_def(final_path)
+        figures = compare(start, final)
+        if args.changed:
+            with open(args.changed, "w") as stream:
+                for cell in sorted(final):
+                    if cell not in start:
+                        stream.write(f"added {cell}\n")
+                    elif final[cell][0] != start[cell][0]:
+                        stream.write(f"resized {cell}\n")
+                    elif final[cell][1:] != start[cell][1:]:
+                        stream.write(f"moved {cell}\n")
         print(f"{name:10} {figures['start']:7} {figures['kept']:7} {figures['resized']:7} {figures['moved']:7} "
               f"{figures['removed']:7} {figures['added']:7} {figures['share']:7.2f}")
         if figures["share"] < args.min:
