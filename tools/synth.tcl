@@ -64,7 +64,17 @@ foreach vt [dict get $options vt] {
 }
 
 # no scan twin for DFFHQx4; ICGx1, FAx1 and MAJ are barred by the next kit
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx1_* DFFHQx4* DFFLQx4* DFFASRHQNx1* FAx1* MAJx* MAJI*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx1_* DFFHQx4* DFFLQx4* DFFASRHQNx1* FAx1* MAJx* MAJI*}
+
+# the kit update's own list of banned cells, one name a line
+if {[dict exists $options banned]} {
+    set handle [open [dict get $options banned]]
+    set banned [regexp -all -inline {\S+} [read $handle]]
+    close $handle
+    if {![llength $banned]} { error "synth.tcl: [dict get $options banned] names no cell" }
+    lappend dont_use {*}$banned
+}
+set_dont_use $dont_use
 
 foreach module [dict get $options blackbox] { read_rtl -blackbox $module }
 foreach dir $include { read_rtl -include $dir }
@@ -87,7 +97,13 @@ foreach instance [dict get $options keep] { set_dont_touch [get_cells $instance]
 # update bans; they save the enable muxes and most of the idle clock power
 set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 4
 
-synthesize -effort [dict get $options effort]
+# stages and hints for the equivalence checker, which leave the netlist as it is
+if {[dict exists $options stages]} {
+    synthesize -effort [dict get $options effort] -stages [dict get $options stages]
+    write_hints [dict get $options stages]
+} else {
+    synthesize -effort [dict get $options effort]
+}
 
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
