@@ -1,6 +1,9 @@
 include tools/tools.mk
 include tools/kit.mk
 include tools/eco.mk
+include tools/mirror.mk
+-include tools/mirror_eco.mk
+-include tools/mirror_checks.mk
 
 
 .PHONY: help cases model model-test bench bench-bank bench-top ci ci-bench place synth sims signoff
@@ -14,6 +17,8 @@ help:
 	@echo "make model       the protocol models (needs the rumur package)"
 	@echo "make model-test  the reference model's self-checks"
 	@echo "make cases       writes the testbench's input cases again"
+	@echo "make mirror-src  the 1.1 copy of the RTL, model, testbench and cases in build/mirror/src"
+	@echo "make bench-mirror, mirror-synth, mirror-equivalence  the testbench, synthesis and equivalence of 1.1"
 
 cases:
 	python3 tests/cases/gen_cases.py
@@ -41,12 +46,114 @@ sims: place reset-x scan-shift
 
 # CI: the model's self-checks, the testbench with its mutants and coverage at both levels,
 # the bank through placement with the placement and floorplan checks, the
-# equivalence of its placed netlist, and the early sign-off of both levels
-ci-bench:
+# equivalence of its placed netlist, and the early sign-off of both levels.
+# For release 1.1, on the patched copy: the model's self-checks, the
+# testbench, and the equivalence of the synthesized top.
+.PHONY: ci-bench-top ci-bench-bank
+ci-bench: ci-bench-top ci-bench-bank
+
+ci-bench-top:
 	signoff run signoff/tmu.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-tmu
+
+ci-bench-bank:
 	signoff run signoff/tmu_bank.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-tmu_bank
 
-ci: model-test ci-bench bank-place equivalence top-synth early
+ci: model-test ci-bench bank-place equivalence top-synth early ci-mirror
+
+# the top's early check reads its netlist while it has no placement, so
+# under make -j it waits for synthesis
+early: $(TOP)/synth.v
+
+# Release 1.1 (mirrored repeat). The 1.0 RTL, model, testbench and cases stay
+# as released, and eco/mirror.patch holds every change to them. mirror-src
+# copies them into build/mirror/src, applies the patch there and writes the
+# copy's design file, which the 1.1 targets read.
+.PHONY: mirror-patch mirror-src mirror-model-test bench-mirror mutants-mirror ci-mirror-equivalence ci-mirror
+MIRROR_PATCH := eco/mirror.patch
+MIRROR_PARTS := rtl tb model tests/cases
+MIRROR_INPUTS = design.json $(MIRROR_PATCH) \
+	$(shell find $(MIRROR_PARTS) -type f -not -path '*/__pycache__/*' -not -name '*.pyc' | sort)
+
+# The tree in which the 1.1 files are edited, with the four folders of
+# MIRROR_PARTS. The patch is written again from it by
+# make mirror-patch MIRROR_WORK=DIR.
+MIRROR_WORK ?= build/mirror/work
+
+mirror-patch:
+	@for part in $(MIRROR_PARTS); do test -d $(MIRROR_WORK)/$$part || { echo "$(MIRROR_WORK)/$$part is missing"; exit 1; }; done
+	rm -rf $(MIRROR)/diff && mkdir -p $(MIRROR)/diff/a/tests $(MIRROR)/diff/b/tests
+	for part in $(MIRROR_PARTS); do \
+		ln -s $(CURDIR)/$$part $(MIRROR)/diff/a/$$part && ln -s $(abspath $(MIRROR_WORK))/$$part $(MIRROR)/diff/b/$$part || exit 1; \
+	done
+	cd $(MIRROR)/diff && { diff -ruN -x __pycache__ -x '*.pyc' a b > mirror.patch; test $$? -eq 1; } \
+		|| { echo "no difference to the 1.0 files, or diff failed"; exit 1; }
+	sed -E 's/^((---|\+\+\+) [^\t]*)\t.*/\1/' $(MIRROR)/diff/mirror.patch > $(MIRROR_PATCH)
+	grep -c '^+++ ' $(MIRROR_PATCH)
+
+# The copy's design file names the copy's files. A file that the patch adds
+# to rtl/ or tb/ joins the list of the design or the bench, in name order.
+define mirror_design
+import json, os, sys
+
+copy = "build/mirror/src/"
+design = json.load(open("design.json"))
+bench = design["bench"]
+
+def place(paths, folder):
+    paths = [path for path in paths if os.path.isfile(copy + path)]
+    for name in sorted(os.listdir(copy + folder)):
+        path = folder + "/" + name
+        if name.endswith(".sv") and path not in paths:
+            before = [index for index, other in enumerate(paths) if other < path]
+            paths.insert(before[-1] + 1 if before else len(paths), path)
+    return [copy + path for path in paths]
+
+design["files"] = place(design["files"], "rtl")
+bench["files"] = place(bench["files"], "tb")
+for entry, key in (design, "inc"), (bench, "inc"), (bench, "data"):
+    entry[key] = [copy + path for path in entry[key]]
+design["model"] = copy + design["model"]
+json.dump(design, sys.stdout, indent=2)
+print()
+endef
+export mirror_design
+
+# the copy is made again whenever the patch or a 1.0 file changes, and
+# whenever src is still a link to a working tree
+$(MIRROR)/src.stamp: FORCE
+	$(call stamp,$@,$(MIRROR_INPUTS))
+
+$(MIRROR_DESIGN): $(MIRROR)/src.stamp $(if $(shell test -L $(MIRROR_SRC) && echo link),FORCE)
+	if [ -L $(MIRROR_SRC) ]; then rm $(MIRROR_SRC); fi
+	rm -rf $(MIRROR_SRC) && mkdir -p $(MIRROR_SRC)/tests
+	cp -R rtl tb model $(MIRROR_SRC)/
+	cp -R tests/cases $(MIRROR_SRC)/tests/
+	find $(MIRROR_SRC) -name __pycache__ -prune -exec rm -rf {} +
+	cd $(MIRROR_SRC) && patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < $(CURDIR)/$(MIRROR_PATCH) \
+		> $(MIRROR)/patch.log 2>&1 || { grep -v '^patching file' $(MIRROR)/patch.log; echo "$(MIRROR_PATCH) does not apply to the 1.0 files"; exit 1; }
+	grep -c '^patching file' $(MIRROR)/patch.log
+	$(PYTHON) -c "$$mirror_design" > $@.new
+	mv $@.new $@
+
+mirror-src: $(MIRROR_DESIGN)
+
+mirror-model-test: $(MIRROR_DESIGN)
+	$(PYTHON) $(MIRROR_SRC)/model/test_model.py
+
+bench-mirror: $(MIRROR_DESIGN)
+	signoff run signoff/tmu_mirror.toml --only lock,design,bench --out build/signoff/bench-tmu_mirror
+
+# mutants and coverage of the patched RTL, which CI leaves to this target
+mutants-mirror: $(MIRROR_DESIGN)
+	signoff run signoff/tmu_mirror.toml --only lock,design,bench,mutants,coverage --out build/signoff/mutants-tmu_mirror
+
+# CI has no ECO bank, so the patched top is synthesized against the placed
+# bank's view. The copy, the kit's list and the placement are made here first,
+# so that the second make finds them done.
+ci-mirror-equivalence: $(MIRROR_DESIGN) $(MIRROR_BANNED) $(BANK)/placed.stamp
+	$(MAKE) --no-print-directory mirror-equivalence MIRROR_BANK_LIB=$(BANK)/tmu_bank_slow.lib
+
+ci-mirror: mirror-model-test bench-mirror ci-mirror-equivalence
 
 # figures that sign-off does not judge: idle power against full load, banned
 # cells and SLVT share, and utilization and channel of the routed layouts
