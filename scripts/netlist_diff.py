@@ -12,6 +12,7 @@ Gates of the start netlist that nothing reads after the patch are removed.
 """
 
 import argparse
+import fnmatch
 import gzip
 import random
 import json
@@ -289,7 +290,9 @@ def match(start, new, functions, width, seed, holds=None):
         if net not in start.driver or not distinct(value):
             continue
         driver = start.driver[net][0]
-        rank = (0 if not driver or not structural(driver) else 1, net)
+        # a register's or macro's output first, then a gate's (an input port's
+        # buffer among them), and the port itself last
+        rank = (2 if not driver else 0 if not structural(driver) else 1, net)
         if value not in by_value or rank < by_value[value][0]:
             by_value[value] = (rank, net)
     net_map = {}
@@ -328,6 +331,10 @@ def main():
     parser.add_argument("--seed", default="1")
     parser.add_argument("--hold", action="append", default=[], help="PORT=0 or PORT=1, an input held in both netlists")
     parser.add_argument("--ignore-port", action="append", default=[], help="an output whose function may differ")
+    parser.add_argument("--ignore-pin", action="append", default=[],
+                        help="INSTANCE/PIN pattern of a kept cell's input that may differ, such as a scan input")
+    parser.add_argument("--force", help="file of registers whose whole fan-in is rebuilt from registers and ports, "
+                        "one name a line, for functions that the patterns could not tell apart")
     parser.add_argument("--out", required=True, help="the patch as JSON")
     parser.add_argument("--expect-empty", action="store_true",
                         help="fail unless the patch is empty, as it must be between a patched layout and its netlist")
@@ -393,9 +400,18 @@ def main():
         memo[key] = result
         return result
 
+    forced = set()
+    if args.force:
+        with open(args.force) as stream:
+            forced = {line.split("#")[0].strip() for line in stream} - {""}
+        unknown = forced - {register_name(name) for name in new.instances}
+        if unknown:
+            sys.exit(f"{args.force}: no register {' '.join(sorted(unknown))} in the new netlist")
+
     # sinks: registers, macros and kept cells by name, and the output ports
     rewire = []
     needed_nets = []
+    forced_nets = []
     added_named = []
     for name, (cell, pins) in new.instances.items():
         if structural(name):
@@ -405,7 +421,16 @@ def main():
             needed_nets.extend(net for net in new.inputs(name).values() if net not in net_map)
             continue
         start_in = start.inputs(name)
+        if register_name(name) in forced:
+            for pin, net in new.inputs(name).items():
+                if pin == "CLK":
+                    continue
+                rewire.append({"inst": name, "pin": pin, "net": {"new": net}})
+                forced_nets.append(net)
+            continue
         for pin, net in new.inputs(name).items():
+            if any(fnmatch.fnmatchcase(f"{name}/{pin}", pattern) for pattern in args.ignore_pin):
+                continue
             # a pin whose start net already carries the function stays, whichever twin the map chose
             if pin in start_in and start_value.get(start_in[pin]) == new_value.get(net) and (
                     net in net_map or same_cone(start_in[pin], net)):
@@ -440,7 +465,27 @@ def main():
         needed.append(driver[0])
         needed_nets.extend(new.inputs(driver[0]).values())
 
+    # a forced cone is built again gate by gate, down to registers, macros and ports
+    rebuilt = set()
+    while forced_nets:
+        net = forced_nets.pop()
+        driver = new.driver.get(net)
+        if driver is None:
+            sys.exit(f"new net {net} has no driver")
+        if not driver[0] or not structural(driver[0]):
+            if net not in net_map and driver[0] not in added_named:
+                sys.exit(f"the forced cone reaches {net}, which has no start twin")
+            continue
+        if net in rebuilt:
+            continue
+        rebuilt.add(net)
+        if driver[0] not in needed:
+            needed.append(driver[0])
+        forced_nets.extend(new.inputs(driver[0]).values())
+
     def net_ref(net):
+        if net in rebuilt:
+            return {"new": net}
         return {"start": net_map[net]} if net in net_map else {"new": net}
 
     add = []

@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 """Write a copy of a gate netlist for the scan shift check: with --open-gates
 the test enable of every clock gate that a tie cell holds low is put on
-scan_en, and with --cut-si the scan input of one scan flop is left open."""
+scan_en, and with --cut-si the scan input of one scan flop is left open.
+With --bypass the next flop of the chain takes its scan input from that of
+the flop given, which then leaves the chain. --new-since START.v counts only
+the scan flops that START.v lacks, for a fault on a flop that an ECO added."""
 import argparse
 import re
 import sys
@@ -9,6 +12,7 @@ import sys
 TIE_LOW = re.compile(r"TIELOx\d+_ASAP7_75t_\w+\s+\S+\s*\(\s*\.L\((\w+)\)\s*\);")
 CLOCK_GATE = re.compile(r"(ICGx\w+_ASAP7_75t_\w+\s+\S+\s*\()(.*?)(\);)", re.S)
 SCAN_FLOP = re.compile(r"(SDF[HL]x\d+_ASAP7_75t_\w+\s+(\S+)\s*\()(.*?)(\);)", re.S)
+BUFFER = re.compile(r"\b(?:BUF|HB)\w*_ASAP7_75t_\w+\s+\S+\s*\((.*?)\);", re.S)
 
 
 def main():
@@ -17,6 +21,8 @@ def main():
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--open-gates", action="store_true")
     parser.add_argument("--cut-si", type=int, metavar="N", help="the Nth scan flop in file order, from 0")
+    parser.add_argument("--bypass", type=int, metavar="N", help="the Nth scan flop in file order, from 0")
+    parser.add_argument("--new-since", metavar="START", help="count only the scan flops that this netlist lacks")
     args = parser.parse_args()
 
     text = open(args.netlist).read()
@@ -38,16 +44,51 @@ def main():
         text = CLOCK_GATE.sub(open_gate, text)
         notes.append(f"{opened} clock gates opened by scan_en")
 
-    if args.cut_si is not None:
+    def scan_flops():
         flops = list(SCAN_FLOP.finditer(text))
-        if not 0 <= args.cut_si < len(flops):
-            sys.exit(f"scan_netlist: {len(flops)} scan flops, no number {args.cut_si}")
-        match = flops[args.cut_si]
+        if args.new_since:
+            known = {match.group(2) for match in SCAN_FLOP.finditer(open(args.new_since).read())}
+            flops = [match for match in flops if match.group(2) not in known]
+        return flops
+
+    def pick(number):
+        flops = scan_flops()
+        if not 0 <= number < len(flops):
+            sys.exit(f"scan_netlist: {len(flops)} scan flops, no number {number}")
+        return flops[number]
+
+    if args.cut_si is not None:
+        match = pick(args.cut_si)
         pins, count = re.subn(r"\.SI\([^()]*\)", ".SI()", match.group(3))
         if count != 1:
             sys.exit(f"scan_netlist: {match.group(2)} has no SI connection")
         text = text[:match.start(3)] + pins + text[match.end(3):]
         notes.append(f"SI of {match.group(2)} cut")
+
+    if args.bypass is not None:
+        match = pick(args.bypass)
+        scan_in = re.search(r"\.SI\((\S+?)\s*\)", match.group(3))
+        scan_out = re.search(r"\.QN?\((\S+?)\s*\)", match.group(3))
+        if not scan_in or not scan_out:
+            sys.exit(f"scan_netlist: {match.group(2)} has no SI or Q connection")
+        # the chain may pass buffers between two flops
+        buffers = {}
+        for cell in BUFFER.finditer(text):
+            source = re.search(r"\.A\((\S+?)\s*\)", cell.group(1))
+            sink = re.search(r"\.Y\((\S+?)\s*\)", cell.group(1))
+            if source and sink:
+                buffers.setdefault(source.group(1), []).append(sink.group(1))
+        nets = [scan_out.group(1)]
+        for net in nets:
+            nets += [sink for sink in buffers.get(net, []) if sink not in nets]
+        links = [other for other in SCAN_FLOP.finditer(text)
+                 if (pin := re.search(r"\.SI\((\S+?)\s*\)", other.group(3))) and pin.group(1) in nets]
+        if len(links) != 1:
+            sys.exit(f"scan_netlist: {match.group(2)} feeds {len(links)} scan inputs")
+        link = links[0]
+        pins = re.sub(r"\.SI\([^()]*\)", lambda _: f".SI({scan_in.group(1)})", link.group(3), count=1)
+        text = text[:link.start(3)] + pins + text[link.end(3):]
+        notes.append(f"{match.group(2)} left out of the chain, {link.group(2)} takes its scan input")
 
     if not notes:
         sys.exit("scan_netlist: nothing to change")
