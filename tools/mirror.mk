@@ -18,7 +18,7 @@ MIRROR_MACRO_LIBS = $(NLDM)/fakeram7_64x256.lib $(NLDM)/fakeregfile_128x64.lib $
 
 .PHONY: mirror-synth mirror-equivalence mirror-equivalence-fault eqcheck-mirror eqcheck-mirror-fault
 
-# synthesis of the patched top as of the 1.0 top, with the kit update's banned
+# synthesis of the patched top with the 1.0 top's script and arguments, the kit update's banned
 # cells barred by name and the stages that the equivalence check reads
 # The two XOR layers of the change are kept as instances, so that the 1.0
 # values reach them as separate nets that the released top already has.
