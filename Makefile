@@ -147,11 +147,11 @@ bench-mirror: $(MIRROR_DESIGN)
 mutants-mirror: $(MIRROR_DESIGN)
 	signoff run signoff/tmu_mirror.toml --only lock,design,bench,mutants,coverage --out build/signoff/mutants-tmu_mirror
 
-# CI has no ECO bank, so the patched top is synthesized against the placed
-# bank's view. The copy, the kit's list and the placement are made here first,
-# so that the second make finds them done.
+# The patched top is synthesized against the placed bank's view, as the
+# released top was. The copy, the kit's list and the placement are made here
+# first, so that the second make finds them done.
 ci-mirror-equivalence: $(MIRROR_DESIGN) $(MIRROR_BANNED) $(BANK)/placed.stamp
-	$(MAKE) --no-print-directory mirror-equivalence MIRROR_BANK_LIB=$(BANK)/tmu_bank_slow.lib
+	$(MAKE) --no-print-directory mirror-equivalence
 
 ci-mirror: mirror-model-test bench-mirror ci-mirror-equivalence
 
@@ -214,6 +214,12 @@ signoff-bank-eco: eco-bank
 signoff-top-eco: eco-top signoff-bank-eco
 	signoff run signoff/tmu_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tmu_eco
 
+# Release 1.1: the functional ECO on the released top, after the bank's ECO
+# run, which its levels check reads
+.PHONY: signoff-mirror
+signoff-mirror: mirror-eco signoff-bank-eco
+	signoff run signoff/tmu_mirror.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tmu_mirror
+
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
@@ -250,32 +256,35 @@ ir-share-eco:
 # runs its bank, then its top, and the two builds run side by side. A release
 # run has its own folder, so the recorded runs that the top's levels check and
 # the own checks read stay as they are.
-.PHONY: release release-frozen release-eco
+.PHONY: release release-frozen release-eco release-mirror
 RELEASE_frozen = tmu_bank tmu
 RELEASE_eco = tmu_bank_eco tmu_eco
+RELEASE_mirror = tmu_mirror
 release:
-	$(MAKE) --no-print-directory -k -j 2 release-frozen release-eco
+	$(MAKE) --no-print-directory -k -j 3 release-frozen release-eco release-mirror
 
-release-frozen release-eco: release-%:
+release-frozen release-eco release-mirror: release-%:
 	@status=0; for config in $(RELEASE_$*); do \
 		signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --release --out build/release/$$config || status=1; \
 	done; exit $$status
 
 # Everything from a clean checkout: both levels on the current kit and their
-# sign-off, the kit update, the ECO and its sign-off, the own checks of both
-# builds and the hand-off views. The frozen and ECO chains run side by side,
-# and so do their own checks.
+# sign-off, the kit update, the ECO and its sign-off, release 1.1's ECO and
+# sign-off, the own checks of the three builds and the hand-off views. The
+# frozen and ECO chains run side by side; release 1.1 follows them alone,
+# since a third top's sign-off beside two would not fit the memory.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-top signoff-top-eco || status=1; \
-	$(MAKE) --no-print-directory -k -j 2 own-checks own-checks-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-mirror || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 own-checks own-checks-eco own-checks-mirror || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 # Hand-off views of the frozen and ECO builds in build/handoff/, with each
 # file's size and checksum in its MANIFEST.txt and a copy in runs/.
 # HANDOFF_BUILDS=frozen leaves out the ECO build.
-HANDOFF_BUILDS ?= frozen eco
+HANDOFF_BUILDS ?= frozen eco mirror
 .PHONY: handoff handoff-fault
 handoff:
 	python3 scripts/handoff.py --builds "$(HANDOFF_BUILDS)" --out build/handoff --copy runs/handoff-manifest.txt

@@ -77,6 +77,28 @@ handshake into the core, which extends the data phase by 5 to 6 `hclk` cycles
 at the nominal clocks and at most 12. While the core is in reset (CORE_RESET
 high) such an access gets an ERROR response at once.
 
+Release 1.1: mirrored repeat
+----------------------------
+
+Release 1.1 adds mirrored repeat as a third wrap mode (TMU specification,
+section Release 1.1: mirrored repeat). For software two things change:
+
+- The fabric register CONTROL at 0x28 holds MIRROR_ENABLE in bit 0. It resets
+  to 0 with `hresetn`, is written while BUSY is low and takes effect only
+  through the next LOAD, with the bases. Offsets from 0x2C on still answer
+  ERROR.
+- With MIRROR_ENABLE loaded as 1, descriptor bit 53 (`mirror_u`) and bit 54
+  (`mirror_v`) select mirrored repeat on an axis whose clamp bit is 0. With it
+  at 0, or after a driver of release 1.0 that never writes 0x28, every
+  descriptor gives its 1.0 results whatever bits 53 and 54 hold.
+
+Bring-up adds one write of CONTROL before the LOAD of step 3 when mirrored
+repeat is wanted. For the chip nothing changes: the pins, their order, the
+outline and the power grid are those of release 1.0, and the four banks are
+the released ECO bank, whose LEF, Liberty, GDS and netlist are the 1.0 hand-off
+views. Only the top's own views are new (its database, GDS, DEF, netlists,
+SPEF and SDC in `build/handoff/mirror/`).
+
 Idle and wake-up
 ----------------
 

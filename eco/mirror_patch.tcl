@@ -178,7 +178,7 @@ foreach item $patch_added {
     set master [$db findMaster $cell]
     if {$master eq "NULL"} { utl::error FLW 978 "mirror patch: no cell $cell" }
     # the layout keeps the brackets of a register's name escaped, as its netlist reader does
-    if {$named} { set name [string map {[ \[ ] \]} $name] }
+    if {$named} { set name [string map [list "\[" "\\\[" "\]" "\\\]"] $name] }
     set inst [odb::dbInst_create $block $master $name]
     if {$inst eq "NULL"} { utl::error FLW 979 "mirror patch: cannot make $name" }
     foreach {pin ref} $pins {

@@ -50,7 +50,16 @@ BUILDS = {
             "run": "signoff/tmu_eco",
         },
     },
+    # release 1.1: a new top around the released ECO bank, whose views are the eco build's
+    "mirror": {
+        "tmu": {
+            "odb": "mirror/eco/tmu/final.odb",
+            "dir": "mirror/eco/tmu",
+            "run": "signoff/tmu_mirror",
+        },
+    },
 }
+BANK_OF = {"mirror": "eco"}
 
 
 def level_files(root, level, paths):
@@ -312,7 +321,8 @@ def main():
             verdicts[(build, level)] = (f"build/{paths['run']}", verdict)
             check_text(build, level, root, paths, errors)
         if reads["tmu"] is not None:
-            check_bank_views(build, reads["tmu"], BUILDS[build]["tmu_bank"], root, errors)
+            bank = BUILDS[build].get("tmu_bank") or BUILDS[BANK_OF[build]]["tmu_bank"]
+            check_bank_views(build, reads["tmu"], bank, root, errors)
     if errors:
         print(f"FAIL: {len(errors)} conditions of the hand-off are not met:")
         for line in errors:
@@ -355,6 +365,9 @@ def main():
              "# sha256, size in bytes, path under build/handoff"]
     for (build, level), (run, verdict) in verdicts.items():
         lines.append(f"# {build} {level}: sign-off run {run}, SIGNOFF {verdict}")
+    for build in builds:
+        if build in BANK_OF:
+            lines.append(f"# {build} tmu_bank: the {BANK_OF[build]} build's bank, whose views are under {BANK_OF[build]}/tmu_bank")
     lines += [
         "# fixed in the copies so that a rebuild of the same commit gives the same checksums (the files under build/ keep theirs):",
         f"#   GDS: the dates of BGNLIB and of every BGNSTR set to 2000-01-01 00:00:00, {share('.gds')} ({kinds['.gds'][2]} records)",
