@@ -394,3 +394,36 @@ clocks and placement parasitics, so they are estimates.
      - 0
      - 45,959 (die)
      - `release-1 <release-1.rst>`_
+   * - mirror-eco-1
+     - d54d6fe
+     - tmu, release 1.1
+     - functional ECO on the released top to GDS: 2,167 cells added and 120 removed by the patch, four rounds of repair; own figures at SS and FF
+     - +0.010
+     - 0
+     - +0.012
+     - \-
+     - \-
+     - 45,959 (die)
+     - `mirror-eco-1 <mirror-eco-1.rst>`_
+   * - mirror-signoff-1
+     - the first 1.1 patch, before d54d6fe
+     - tmu, release 1.1
+     - whole sign-off, stopped after 80 minutes: equiv, parasitics, electrical and power failed
+     - +0.004 (ECO's own)
+     - 0
+     - \-
+     - \-
+     - \-
+     - 45,959 (die)
+     - `mirror-signoff-1 <mirror-signoff-1.rst>`_
+   * - mirror-signoff-2
+     - d54d6fe
+     - tmu, release 1.1
+     - whole sign-off, SIGNOFF FAIL: 26 checks passed, parasitics, clocks, power and IR failed
+     - +0.019
+     - 0
+     - +0.003
+     - \-
+     - 0
+     - 45,959 (die)
+     - `mirror-signoff-2 <mirror-signoff-2.rst>`_

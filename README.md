@@ -12,7 +12,9 @@ It is built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C) as a top level, `tmu`,
 and a bank partition, `tmu_bank`, hardened once and placed four times. Two
 builds are delivered: the frozen build on the current kit, and the ECO build,
 the same layouts moved onto the kit update by an ECO. **Release 1.0** is the
-ECO build, with the frozen build beside it. Both builds are signed off at both
+ECO build, with the frozen build beside it. Release 1.1, mirrored
+repeat by a functional ECO, is in work and not signed off (see "Release
+1.1"). Both builds are signed off at both
 levels: the four whole sign-off runs are SIGNOFF PASS in both modes at every
 corner (run signoff-4), and the release bars are SIGNOFF PASS on all four (run
 release-1). The ECO kept 99.97% of the bank's instances and 99.81% of the
@@ -31,37 +33,37 @@ the release bars (`signoff run --release`) on the same clone and build, with
 the record of commit 53bdca0. The released figures are those of the ECO
 build; figures of the ECO build rest on the kit update's extraction rules.
 
-| target | specification | released: ECO build | frozen build (pre-ECO) | run |
-| --- | --- | --- | --- | --- |
-| sign-off, bank | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 28 checks | signoff-4 |
-| sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 29 checks | signoff-4 |
-| release bars, bank | SIGNOFF PASS with `--release` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 29 checks | release-1 |
-| release bars, top | SIGNOFF PASS with `--release` | **SIGNOFF PASS**, 31 checks | **SIGNOFF PASS**, 30 checks | release-1 |
-| core clock, bank | 1.0 ns at SS, no negative slack | setup +23.2 ps (SS), hold +12.3 ps (FF) | setup +27.2 ps, hold +12.1 ps | signoff-4 |
-| core clock, top | 1.0 ns at SS, no negative slack | setup +18.0 ps (SS), hold +11.8 ps (FF) | setup +21.9 ps, hold +11.7 ps | signoff-4 |
-| flat timing, both levels | no negative slack, every corner and mode | setup +17.8 ps (SS func), hold +11.8 ps (FF), every corner and mode passes | setup +21.7 ps, hold +11.7 ps | signoff-4 |
-| core skew, insertion delay | 100 ps, 595 ps, flat | flat at SS: 37.8 ps skew, 291.9 to 359.7 ps insertion | 36.9 ps, 286.5 to 353.0 ps | signoff-4 |
-| clock inside the bank | about 250 ps of the 595 ps insertion | 133 ps latency, 18.9 ps skew at SS | 130 ps, 18.8 ps | signoff-4 |
-| static IR drop | 3% a rail: bank 1%, top 2% | VDD: bank 0.65%, top 1.22%, sum 1.87%; VSS: 0.43%, 0.96%, sum 1.39% (bumps as in the plan's "Power grid") | VDD: 0.63%, 1.21%, sum 1.84%; VSS: 0.42%, 0.96%, sum 1.38% | signoff-4 |
-| idle power | at most 15% of full load | whole unit 4.2% (3.33 of 78.92 mW of standard-cell power; top's cells 7.2%, bank 0.2%) | 4.2% (3.29 of 78.05 mW) | signoff-4 |
-| bilinear rate | 1 quad a cycle | 1024 cycles for 1024 quads | same bench | signoff-4 (bench) |
-| trilinear rate | 1 quad in 2 cycles | 1023 cycles for 512 quads (ideal 1023) | same bench | signoff-4 (bench) |
-| anisotropic rate | 2N cycles for N:1 | 1017 cycles for 128 quads at 4:1 (ideal 1017) | same bench | signoff-4 (bench) |
-| five textures in turn | 1 quad a cycle | 1024 cycles for 1024 quads | same bench | signoff-4 (bench) |
-| texels weighted a bank a cycle | 2 to 4 | 4 | 4 | signoff-4 (bench) |
-| hit latency | at most 10 cycles | 10 by the pipeline's registers, held by assertions in every bench run while the result side does not hold the accumulator; no bench prints the figure (see "Open items") | same RTL | plan, "Hit latency"; bench-3 |
-| bank starting utilization | 54% | same outline | 54% by the outline script | place-1 |
-| channels between partitions | at most 12 um | same floorplan | 11.88 um | place-4, signoff-4 |
-| SLVT share | at most 28% at every level | 6.0% (bank, routed), 9.6% (top, routed) | 6.0%, 9.6% | signoff-4 |
-| cells the kit update bans | none after the ECO | 0 at both levels, against the 57 cells of the generated list | 0 at both levels: synthesis bars them from the first synthesis on | signoff-4 |
-| kept instances | at least 85% of each partition's | bank 99.97% (4 resized, 1 added of 16,294), top 99.81% (38 resized, 166 added of 108,088) | | signoff-4 |
-| bank cells | about 15,000 (30,000 allowed) | 16,292 placed | 14,804 in synthesis, 16,291 placed | signoff-4 |
-| top cells | about 77,000 (154,000 allowed) | 108,247 placed | 78,077 in synthesis, 108,081 placed | signoff-4 |
-| whole unit in synthesis | about 137,000 | same netlists | 137,293: the top 78,077 and four banks of 14,804 | signoff-4 |
-| coverage of the RTL | 90% of lines and branches | same RTL | 98.6% of lines, 97.6% of branches (top bench) | signoff-4 |
-| mutants | 26 of 30, 14 of 20 in control | same RTL | 26 of 30 and 18 of 20 (top), 30 of 30 and 19 of 20 (bank) | signoff-4 |
-| scan | full scan, every chain shifts | same chains | one chain of 21,639 flops through the top and the four banks, and the bank's 1,726, shift | signoff-4 |
-| outline | at most 5,330 um2 (bank) and 45,960 um2 (top) | unchanged | bank 60.912 x 87.48 um (5,328.6 um2), top 214.38 um square (45,958.8 um2) | signoff-4 |
+| target | specification | released: ECO build | frozen build (pre-ECO) | release 1.1, in work (run mirror-signoff-2, commit d54d6fe, unless named) | run |
+| --- | --- | --- | --- | --- | --- |
+| sign-off, bank | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 28 checks | released ECO bank, unchanged | signoff-4 |
+| sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 29 checks | SIGNOFF FAIL, 26 checks passed, parasitics, clocks, power and IR failed (mirror-signoff-2) | signoff-4 |
+| release bars, bank | SIGNOFF PASS with `--release` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 29 checks | unchanged bank | release-1 |
+| release bars, top | SIGNOFF PASS with `--release` | **SIGNOFF PASS**, 31 checks | **SIGNOFF PASS**, 30 checks | not run | release-1 |
+| core clock, bank | 1.0 ns at SS, no negative slack | setup +23.2 ps (SS), hold +12.3 ps (FF) | setup +27.2 ps, hold +12.1 ps | unchanged bank | signoff-4 |
+| core clock, top | 1.0 ns at SS, no negative slack | setup +18.0 ps (SS), hold +11.8 ps (FF) | setup +21.9 ps, hold +11.7 ps | setup +18.9 ps (SS), hold +3.5 ps (FF) (mirror-signoff-2) | signoff-4 |
+| flat timing, both levels | no negative slack, every corner and mode | setup +17.8 ps (SS func), hold +11.8 ps (FF), every corner and mode passes | setup +21.7 ps, hold +11.7 ps | not run | signoff-4 |
+| core skew, insertion delay | 100 ps, 595 ps, flat | flat at SS: 37.8 ps skew, 291.9 to 359.7 ps insertion | 36.9 ps, 286.5 to 353.0 ps | top only: 37.4 ps skew, 331 ps latency; flat not run | signoff-4 |
+| clock inside the bank | about 250 ps of the 595 ps insertion | 133 ps latency, 18.9 ps skew at SS | 130 ps, 18.8 ps | unchanged bank | signoff-4 |
+| static IR drop | 3% a rail: bank 1%, top 2% | VDD: bank 0.65%, top 1.22%, sum 1.87%; VSS: 0.43%, 0.96%, sum 1.39% (bumps as in the plan's "Power grid") | VDD: 0.63%, 1.21%, sum 1.84%; VSS: 0.42%, 0.96%, sum 1.38% | not measured (IR check failed to run) | signoff-4 |
+| idle power | at most 15% of full load | whole unit 4.2% (3.33 of 78.92 mW of standard-cell power; top's cells 7.2%, bank 0.2%) | 4.2% (3.29 of 78.05 mW) | not measured | signoff-4 |
+| bilinear rate | 1 quad a cycle | 1024 cycles for 1024 quads | same bench | 1024 cycles (mirror-signoff-2) | signoff-4 (bench) |
+| trilinear rate | 1 quad in 2 cycles | 1023 cycles for 512 quads (ideal 1023) | same bench | 1023 cycles | signoff-4 (bench) |
+| anisotropic rate | 2N cycles for N:1 | 1017 cycles for 128 quads at 4:1 (ideal 1017) | same bench | 1017 cycles | signoff-4 (bench) |
+| five textures in turn | 1 quad a cycle | 1024 cycles for 1024 quads | same bench | 1024 cycles; mirror workload 1024 cycles for 1024 quads | signoff-4 (bench) |
+| texels weighted a bank a cycle | 2 to 4 | 4 | 4 | 4 | signoff-4 (bench) |
+| hit latency | at most 10 cycles | 10 by the pipeline's registers, held by assertions in every bench run while the result side does not hold the accumulator; no bench prints the figure (see "Open items") | same RTL | FIGURE hit_latency_cycles 10 (mirror-signoff-2) | plan, "Hit latency"; bench-3 |
+| bank starting utilization | 54% | same outline | 54% by the outline script | unchanged | place-1 |
+| channels between partitions | at most 12 um | same floorplan | 11.88 um | unchanged | place-4, signoff-4 |
+| SLVT share | at most 28% at every level | 6.0% (bank, routed), 9.6% (top, routed) | 6.0%, 9.6% | top 9.7% (own check, mirror-eco-1) | signoff-4 |
+| cells the kit update bans | none after the ECO | 0 at both levels, against the 57 cells of the generated list | 0 at both levels: synthesis bars them from the first synthesis on | 0 in synthesis and layout | signoff-4 |
+| kept instances | at least 85% of each partition's | bank 99.97% (4 resized, 1 added of 16,294), top 99.81% (38 resized, 166 added of 108,088) | | signoff-4 | | top 96.9% against 95% (sign-off goal, mirror-signoff-2)
+| bank cells | about 15,000 (30,000 allowed) | 16,292 placed | 14,804 in synthesis, 16,291 placed | unchanged | signoff-4 |
+| top cells | about 77,000 (154,000 allowed) | 108,247 placed | 78,077 in synthesis, 108,081 placed | 110,825 placed; 79,345 in synthesis | signoff-4 |
+| whole unit in synthesis | about 137,000 | same netlists | 137,293: the top 78,077 and four banks of 14,804 | not counted | signoff-4 |
+| coverage of the RTL | 90% of lines and branches | same RTL | 98.6% of lines, 97.6% of branches (top bench) | coverage check passed (mirror-signoff-2) | signoff-4 |
+| mutants | 26 of 30, 14 of 20 in control | same RTL | 26 of 30 and 18 of 20 (top), 30 of 30 and 19 of 20 (bank) | 26 of 30, 18 of 20 in control (mirror-signoff-2) | signoff-4 |
+| scan | full scan, every chain shifts | same chains | one chain of 21,639 flops through the top and the four banks, and the bank's 1,726, shift | one chain of 21,728 flops shifts (own check, after mirror-eco-1) | signoff-4 |
+| outline | at most 5,330 um2 (bank) and 45,960 um2 (top) | unchanged | bank 60.912 x 87.48 um (5,328.6 um2), top 214.38 um square (45,958.8 um2) | unchanged: 214.38 um square | signoff-4 |
 
 ## Layout
 
@@ -93,7 +95,7 @@ signed off.
 
 The test command, which CI runs, is:
 
-    make ci
+    make -j 4 ci
 
 It runs the reference model's self-checks, the testbench with its mutants
 and coverage through sign-off at both levels, the bank's synthesis and placement, the
@@ -176,6 +178,52 @@ the bank's LEF and Liberty for each corner, SPEF for each corner, the SDC of
 each mode and corner, and the power and IR reports. `runs/handoff-manifest.txt`
 lists each of the 84 files with its size and checksum (run signoff-4).
 `doc/integration.rst` gives what a chip integration team needs.
+
+## Release 1.1 (in work)
+
+Release 1.1 adds mirrored repeat as a third wrap mode: the register CONTROL at
+0x28 (MIRROR_ENABLE, taken into the core at LOAD) and descriptor bits 53 and
+54, as the plan's section "Release 1.1: mirrored repeat" and the interface's
+register table give them. It is made as a functional ECO on the released top
+of the kit update, with the released ECO bank unchanged. **Release 1.1 is not
+signed off**: its last whole run (mirror-signoff-2) is SIGNOFF FAIL with 26
+checks passed, and the fixes that followed have not had a whole run yet.
+
+- `eco/mirror.patch` holds every change to the 1.0 RTL, model, testbench,
+  case generator and cases. `make mirror-src` applies it to a copy in
+  `build/mirror/src`, whose design file `signoff/tmu_mirror.toml` reads. The
+  1.0 files stay as released and `signoff lock` passes.
+- `make mirror-synth` synthesizes the patched top with the 1.0 top's script,
+  with the kit update's banned cells barred. `make mirror-eco` finds the
+  patch by simulating the released top's netlist and the patched synthesis
+  side by side (`scripts/netlist_diff.py`), lays it into the released top
+  (`eco/mirror_patch.tcl`), and repairs and routes the touched nets in the
+  kit update's rounds. The record is `runs/mirror-eco-1.rst`, and
+  `runs/tmu_mirror_eco.png` marks the added, resized and moved cells.
+- `make signoff-mirror` runs the whole sign-off of `tmu_mirror`, and
+  `make own-checks-mirror` the own checks of the 1.1 build (reset from X on
+  the patched RTL and netlists, scan shift, idle power, SLVT, banned cells,
+  kept cells, flat timing and IR shares). `make signoff` and `make release`
+  include them.
+
+CI (`.ci/run`, `make -j 4 ci`) builds the patched copy and runs the patched
+model's self-checks, the lock, design and bench of `tmu_mirror`, and the proof
+that the patched synthesis equals the patched RTL. Mutants and coverage of the
+patched RTL (`make mutants-mirror`), the equivalence fault
+(`make mirror-equivalence-fault`), the ECO, its sign-off and its own checks
+run outside CI, in `make signoff`.
+
+Open for 1.1, with the figures of run mirror-signoff-2:
+
+- Parasitics, power and IR failed, because the new flops' names were not
+  escaped as the layout's other names are. This is fixed in commit ad4c1b1,
+  which has had no whole run yet.
+- Clock slew is 74.8 ps against 60 ps at TT on 24 clock pins, where the new
+  flops load clock gates that drive their flops directly. Not fixed.
+- Hold at FF is +3.5 ps, on the new scan links. Not improved.
+- Not yet run on the 1.1 build: flat timing, IR shares, idle power, the
+  release bars, and `make signoff` from a clean checkout with its time.
+
 
 ## Open items
 
