@@ -140,11 +140,12 @@ mirror-src: $(MIRROR_DESIGN)
 mirror-model-test: $(MIRROR_DESIGN)
 	$(PYTHON) $(MIRROR_SRC)/model/test_model.py
 
-bench-mirror: $(MIRROR_DESIGN)
+# its configuration names the kit update's extraction rules, which make kit writes
+bench-mirror: $(MIRROR_DESIGN) $(KIT_OUTPUTS)
 	signoff run signoff/tmu_mirror.toml --only lock,design,bench --out build/signoff/bench-tmu_mirror
 
 # mutants and coverage of the patched RTL, which CI leaves to this target
-mutants-mirror: $(MIRROR_DESIGN)
+mutants-mirror: $(MIRROR_DESIGN) $(KIT_OUTPUTS)
 	signoff run signoff/tmu_mirror.toml --only lock,design,bench,mutants,coverage --out build/signoff/mutants-tmu_mirror
 
 # The patched top is synthesized against the placed bank's view, as the
