@@ -44,7 +44,7 @@ build; figures of the ECO build rest on the kit update's extraction rules.
 | flat timing, both levels | no negative slack, every corner and mode | setup +17.8 ps (SS func), hold +11.8 ps (FF), every corner and mode passes | setup +21.7 ps, hold +11.7 ps | not run | signoff-4 |
 | core skew, insertion delay | 100 ps, 595 ps, flat | flat at SS: 37.8 ps skew, 291.9 to 359.7 ps insertion | 36.9 ps, 286.5 to 353.0 ps | top only: 37.4 ps skew, 331 ps latency; flat not run | signoff-4 |
 | clock inside the bank | about 250 ps of the 595 ps insertion | 133 ps latency, 18.9 ps skew at SS | 130 ps, 18.8 ps | unchanged bank | signoff-4 |
-| static IR drop | 3% a rail: bank 1%, top 2% | VDD: bank 0.65%, top 1.22%, sum 1.87%; VSS: 0.43%, 0.96%, sum 1.39% (bumps as in the plan's "Power grid") | VDD: 0.63%, 1.21%, sum 1.84%; VSS: 0.42%, 0.96%, sum 1.38% | not measured (IR check failed to run) | signoff-4 |
+| static IR drop | 3% a rail: bank 1%, top 2% | VDD: bank 0.65%, top 1.22%, sum 1.87%; VSS: 0.43%, 0.96%, sum 1.39% (bumps as in the plan's "Power grid") | VDD: 0.63%, 1.21%, sum 1.84%; VSS: 0.42%, 0.96%, sum 1.38% | top VDD 1.22% (partial run mirror-check-3, commit ad4c1b1) | signoff-4 |
 | idle power | at most 15% of full load | whole unit 4.2% (3.33 of 78.92 mW of standard-cell power; top's cells 7.2%, bank 0.2%) | 4.2% (3.29 of 78.05 mW) | not measured | signoff-4 |
 | bilinear rate | 1 quad a cycle | 1024 cycles for 1024 quads | same bench | 1024 cycles (mirror-signoff-2) | signoff-4 (bench) |
 | trilinear rate | 1 quad in 2 cycles | 1023 cycles for 512 quads (ideal 1023) | same bench | 1023 cycles | signoff-4 (bench) |
@@ -216,8 +216,10 @@ run outside CI, in `make signoff`.
 Open for 1.1, with the figures of run mirror-signoff-2:
 
 - Parasitics, power and IR failed, because the new flops' names were not
-  escaped as the layout's other names are. This is fixed in commit ad4c1b1,
-  which has had no whole run yet.
+  escaped as the layout's other names are. After the fix (commit ad4c1b1)
+  and a rebuild, a partial run (mirror-check-3: frozen, parasitics, power,
+  IR) passes them: 175.1 mW, IR drop 1.22% at the top (VDD). No whole run
+  has been made on that layout yet.
 - Clock slew is 74.8 ps against 60 ps at TT on 24 clock pins, where the new
   flops load clock gates that drive their flops directly. Not fixed.
 - Hold at FF is +3.5 ps, on the new scan links. Not improved.
