@@ -45,7 +45,7 @@ $(MIRROR_PATCH_DIR)/patched.odb: $(MIRROR_PATCH_DIR)/layout.stamp
 	$(call eco_orfs,$(MIRROR_PATCH_DIR),tmu,ECO_TOP_ARGS) RUN_TCL=$(ECO_ROOT)/eco/mirror_patch.tcl ECO_IN=$(MIRROR_START_DB) \
 		ECO_OUT=$(MIRROR_PATCH_DIR)/patched MIRROR_EDITS=$(MIRROR_PATCH_DIR)/edits.tcl \
 		run-tcl > $(MIRROR_PATCH_DIR)/patch.log 2>&1 || { tail -40 $(MIRROR_PATCH_DIR)/patch.log; exit 1; }
-	grep -h 'FLW-098[0-9]' $(MIRROR_PATCH_DIR)/patch.log
+	grep -h 'FLW-09[89][0-9]' $(MIRROR_PATCH_DIR)/patch.log
 
 # then the kit ECO's rounds: timing at every corner and mode, repair, and routing of the touched nets
 $(eval $(call eco_level,$(MIRROR_ECO),tmu,ECO_TOP_ARGS,$(MIRROR_PATCH_DIR)/patched.odb $(MIRROR_START_SDC),$(ECO_BANK)/views.stamp,$(ECO_BANK)/gds.done,$(ECO_BANK)/final.gds,MIRROR_ROUNDS))
