@@ -288,21 +288,11 @@ foreach inst $added {
     if {![dict exists $placed [$inst getName]]} { utl::error FLW 983 "mirror patch: no place found for [$inst getName]" }
 }
 
-# Unchanged cells are LOCKED while the new ones are legalized.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[dict exists $added_names [$inst getName]]} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-
-# A new flop takes the clock net of the nearest flop on the same gated clock,
-# so that it joins a leaf of the existing tree and not its root.
+# A new flop goes where its clock is: to the mean place of the sinks of the
+# leaf of its gated tree that lies nearest to the place that its data gave
+# it. Placed by its data alone, a flop could sit 100 um and more from the
+# buffer that drives its leaf, and that wire broke the clock slew limit.
+# The other new cells then take their places again, between the flops.
 proc clock_leaves {net {depth 0}} {
     set found {}
     if {$depth > 12} { return $found }
@@ -322,20 +312,89 @@ proc clock_leaves {net {depth 0}} {
     }
     return $found
 }
-set moved_clocks 0
-foreach flop $flops {
-    set pin [$flop findITerm CLK]
-    set root [$pin getNet]
+proc nearest_leaf {flop} {
+    global added_names
     set best ""
     lassign [centre $flop] fx fy
-    foreach leaf [clock_leaves $root] {
+    foreach leaf [clock_leaves [[$flop findITerm CLK] getNet]] {
         if {[dict exists $added_names [$leaf getName]]} continue
         lassign [centre $leaf] x y
         set distance [expr {abs($x - $fx) + abs($y - $fy)}]
         if {$best eq "" || $distance < [lindex $best 1]} { set best [list $leaf $distance] }
     }
     if {$best eq ""} { utl::error FLW 984 "mirror patch: no flop shares the clock of [$flop getName]" }
-    set leaf_net [[[lindex $best 0] findITerm CLK] getNet]
+    return [lindex $best 0]
+}
+set flop_moves {}
+foreach flop $flops {
+    set leaf_net [[[nearest_leaf $flop] findITerm CLK] getNet]
+    set xs {}
+    set ys {}
+    foreach iterm [$leaf_net getITerms] {
+        set sink [$iterm getInst]
+        if {![$iterm isInputSignal] || [dict exists $added_names [$sink getName]]} continue
+        lassign [centre $sink] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    lassign [centre $flop] fx fy
+    set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    lappend flop_moves [expr {(abs($x - $fx) + abs($y - $fy)) / double([$block getDbUnitsPerMicron])}]
+    $flop setLocation $x $y
+}
+set flop_moves [lsort -real $flop_moves]
+utl::info FLW 991 [format "mirror patch: %d new flops moved to their clock leaves, median %.1f um, largest %.1f um" \
+    [llength $flop_moves] [lindex $flop_moves [expr {[llength $flop_moves] / 2}]] [lindex $flop_moves end]]
+set placed [dict create]
+foreach flop $flops { dict set placed [$flop getName] 1 }
+for {set pass 0} {$pass < 8} {incr pass} {
+    set widest [expr {$pass < 6 ? 40 : 1000000}]
+    foreach inst $added {
+        if {[dict exists $placed [$inst getName]]} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            set others [$net getITerms]
+            if {[llength $others] > $widest} continue
+            foreach other $others {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst} continue
+                if {[dict exists $added_names [$neighbour getName]] && ![dict exists $placed [$neighbour getName]]} continue
+                lassign [centre $neighbour] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {[llength $xs]} {
+            $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+            dict set placed [$inst getName] 1
+        }
+    }
+}
+
+# Unchanged cells are LOCKED while the new ones are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $added_names [$inst getName]]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# A new flop takes the clock net of the nearest flop on the same gated clock,
+# so that it joins a leaf of the existing tree and not its root.
+set moved_clocks 0
+foreach flop $flops {
+    set pin [$flop findITerm CLK]
+    set root [$pin getNet]
+    set leaf_net [[[nearest_leaf $flop] findITerm CLK] getNet]
     if {$leaf_net ne $root} {
         $pin disconnect
         $pin connect $leaf_net
