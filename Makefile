@@ -272,12 +272,12 @@ release-frozen release-eco release-mirror: release-%:
 # Everything from a clean checkout: both levels on the current kit and their
 # sign-off, the kit update, the ECO and its sign-off, release 1.1's ECO and
 # sign-off, the own checks of the three builds and the hand-off views. The
-# frozen and ECO chains run side by side; release 1.1 follows them alone,
-# since a third top's sign-off beside two would not fit the memory.
+# frozen, ECO and 1.1 chains run side by side in one make, so that the ECO
+# bank's run, which both later tops' levels checks read, runs once; 1.1 starts
+# once the ECO top is routed.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-top signoff-top-eco || status=1; \
-	$(MAKE) --no-print-directory signoff-mirror || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-top signoff-top-eco signoff-mirror || status=1; \
 	$(MAKE) --no-print-directory -k -j 3 own-checks own-checks-eco own-checks-mirror || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
