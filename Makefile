@@ -218,7 +218,8 @@ signoff-top-eco: eco-top signoff-bank-eco
 # Release 1.1: the functional ECO on the released top, after the bank's ECO
 # run, which its levels check reads
 .PHONY: signoff-mirror
-signoff-mirror: mirror-eco signoff-bank-eco
+SIGNOFF_MIRROR_AFTER ?=
+signoff-mirror: mirror-eco signoff-bank-eco | $(SIGNOFF_MIRROR_AFTER)
 	signoff run signoff/tmu_mirror.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tmu_mirror
 
 own-checks:
@@ -273,11 +274,14 @@ release-frozen release-eco release-mirror: release-%:
 # sign-off, the kit update, the ECO and its sign-off, release 1.1's ECO and
 # sign-off, the own checks of the three builds and the hand-off views. The
 # frozen, ECO and 1.1 chains run side by side in one make, so that the ECO
-# bank's run, which both later tops' levels checks read, runs once; 1.1 starts
-# once the ECO top is routed.
+# bank's run, which both later tops' levels checks read, runs once, and 1.1's
+# ECO starts once the ECO top is routed. Its sign-off run waits for the frozen
+# top's: a top's run took 10 to 13 GB, and with this make's three tops' runs
+# and a fourth started by hand beside them, the kernel ended two of the runs
+# for want of memory (run signoff-5).
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j 3 signoff-top signoff-top-eco signoff-mirror || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-top signoff-top-eco signoff-mirror SIGNOFF_MIRROR_AFTER=signoff-top || status=1; \
 	$(MAKE) --no-print-directory -k -j 3 own-checks own-checks-eco own-checks-mirror || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
