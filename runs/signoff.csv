@@ -93,3 +93,31 @@ tmu_eco,synth_cells,78077
 tmu_eco,timed_endpoints,63839
 tmu_eco,trilinear_rate,0.999023
 tmu_eco,wire_length_um,654725
+tmu_mirror,aniso_rate,0.993164
+tmu_mirror,bench_aniso_cycles,1017
+tmu_mirror,bench_bilinear_cycles,1024
+tmu_mirror,bench_five_texture_cycles,1024
+tmu_mirror,bench_hit_latency_cycles,10
+tmu_mirror,bench_idle_end_ns,15804
+tmu_mirror,bench_idle_start_ns,14805
+tmu_mirror,bench_load_end_ns,5367
+tmu_mirror,bench_load_start_ns,4345
+tmu_mirror,bench_mirror_bilinear_cycles,1024
+tmu_mirror,bench_texels_per_bank,4
+tmu_mirror,bench_trilinear_cycles,1023
+tmu_mirror,bilinear_rate,1
+tmu_mirror,cell_area_um2,14908.3
+tmu_mirror,core_area_um2,45958.8
+tmu_mirror,die_area_um2,45958.8
+tmu_mirror,eco_kept_share,0.96841
+tmu_mirror,excepted_endpoints,1462
+tmu_mirror,exceptions,10
+tmu_mirror,hold_slack_ns,0.011787
+tmu_mirror,max_delays_ns,1
+tmu_mirror,period_ns,1
+tmu_mirror,power_mw,175.012
+tmu_mirror,setup_slack_ns,0.026597
+tmu_mirror,synth_cells,79338
+tmu_mirror,timed_endpoints,64195
+tmu_mirror,trilinear_rate,0.999023
+tmu_mirror,wire_length_um,693245
