@@ -427,3 +427,36 @@ clocks and placement parasitics, so they are estimates.
      - 0
      - 45,959 (die)
      - `mirror-signoff-2 <mirror-signoff-2.rst>`_
+   * - mirror-eco-2
+     - 58ff74e
+     - tmu, release 1.1
+     - functional ECO on the released top to GDS with new flops on their clock leaves and rounds at 20 ps of setup; own figures at SS and FF
+     - +0.020
+     - 0
+     - +0.012
+     - \-
+     - \-
+     - 45,959 (die)
+     - `mirror-eco-2 <mirror-eco-2.rst>`_
+   * - mirror-signoff-3
+     - 58ff74e
+     - tmu, release 1.1
+     - whole sign-off with --record, ended by the kernel for want of memory after 53 minutes, with 18 checks passed (clocks among them: slew 35.6 ps at TT) and none failed; its figures are those of signoff-5
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 45,959 (die)
+     - `signoff-5 <signoff-5.rst>`_
+   * - signoff-5
+     - a44533c
+     - both, three builds
+     - make signoff, clean checkout, not complete: tmu_bank, tmu_bank_eco, tmu and tmu_mirror SIGNOFF PASS with --record; tmu_eco's run ended by the kernel for want of memory
+     - +0.027 (1.1 top), +0.022 (top), +0.023 (ECO bank), +0.027 (bank)
+     - 0
+     - +0.012
+     - \-
+     - 0
+     - 45,959 (die)
+     - `signoff-5 <signoff-5.rst>`_

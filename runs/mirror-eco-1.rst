@@ -52,8 +52,10 @@ Rounds
 ------
 
 The kit update's rounds follow (``eco/round.tcl``), three in the flow's mode
-and one in shift mode, aiming at 20 ps of setup slack at SS and 10 ps of hold
-at FF with sizes and buffers only.
+and one in shift mode, with sizes and buffers only. The settings named 20 ps
+of setup slack at SS and 10 ps of hold at FF, but the rounds took the kit
+ECO's 10 ps of setup (a fault in the make rule, mended for run
+mirror-eco-2), which is why they stop near +9.7 ps.
 
 .. list-table::
    :header-rows: 1
