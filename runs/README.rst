@@ -460,3 +460,14 @@ clocks and placement parasitics, so they are estimates.
      - 0
      - 45,959 (die)
      - `signoff-5 <signoff-5.rst>`_
+   * - release-2
+     - 77b0473
+     - tmu, release 1.1
+     - signoff run --release on tmu_mirror: SIGNOFF PASS, 31 checks, record check 30 of 30
+     - +0.027
+     - 0
+     - +0.012
+     - \-
+     - 0
+     - 45,959 (die)
+     - `release-2 <release-2.rst>`_

@@ -13,8 +13,10 @@ and a bank partition, `tmu_bank`, hardened once and placed four times. Two
 builds are delivered: the frozen build on the current kit, and the ECO build,
 the same layouts moved onto the kit update by an ECO. **Release 1.0** is the
 ECO build, with the frozen build beside it. Release 1.1, mirrored
-repeat by a functional ECO, is in work and not signed off (see "Release
-1.1"). Both builds are signed off at both
+repeat by a functional ECO on the released top, is SIGNOFF PASS in its whole
+run with `--record` (run signoff-5) and under `--release` (run release-2); a
+complete clean-checkout `make signoff` with it and its hand-off are still
+open, so it is not yet released (see "Release 1.1"). Both 1.0 builds are signed off at both
 levels: the four whole sign-off runs are SIGNOFF PASS in both modes at every
 corner (run signoff-4), and the release bars are SIGNOFF PASS on all four (run
 release-1). The ECO kept 99.97% of the bank's instances and 99.81% of the
@@ -33,36 +35,36 @@ the release bars (`signoff run --release`) on the same clone and build, with
 the record of commit 53bdca0. The released figures are those of the ECO
 build; figures of the ECO build rest on the kit update's extraction rules.
 
-| target | specification | released: ECO build | frozen build (pre-ECO) | release 1.1, in work (run mirror-signoff-2, commit d54d6fe, unless named) | run |
+| target | specification | released: ECO build | frozen build (pre-ECO) | release 1.1, in work (run signoff-5, commit a44533c, unless named) | run |
 | --- | --- | --- | --- | --- | --- |
 | sign-off, bank | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 28 checks | released ECO bank, unchanged | signoff-4 |
-| sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 29 checks | SIGNOFF FAIL, 26 checks passed, parasitics, clocks, power and IR failed (mirror-signoff-2) | signoff-4 |
+| sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 30 checks | signoff-4 |
 | release bars, bank | SIGNOFF PASS with `--release` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 29 checks | unchanged bank | release-1 |
-| release bars, top | SIGNOFF PASS with `--release` | **SIGNOFF PASS**, 31 checks | **SIGNOFF PASS**, 30 checks | not run | release-1 |
+| release bars, top | SIGNOFF PASS with `--release` | **SIGNOFF PASS**, 31 checks | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 31 checks (release-2, commit 77b0473) | release-1 |
 | core clock, bank | 1.0 ns at SS, no negative slack | setup +23.2 ps (SS), hold +12.3 ps (FF) | setup +27.2 ps, hold +12.1 ps | unchanged bank | signoff-4 |
-| core clock, top | 1.0 ns at SS, no negative slack | setup +18.0 ps (SS), hold +11.8 ps (FF) | setup +21.9 ps, hold +11.7 ps | setup +18.9 ps (SS), hold +3.5 ps (FF) (mirror-signoff-2) | signoff-4 |
-| flat timing, both levels | no negative slack, every corner and mode | setup +17.8 ps (SS func), hold +11.8 ps (FF), every corner and mode passes | setup +21.7 ps, hold +11.7 ps | not run | signoff-4 |
-| core skew, insertion delay | 100 ps, 595 ps, flat | flat at SS: 37.8 ps skew, 291.9 to 359.7 ps insertion | 36.9 ps, 286.5 to 353.0 ps | top only: 37.4 ps skew, 331 ps latency; flat not run | signoff-4 |
+| core clock, top | 1.0 ns at SS, no negative slack | setup +18.0 ps (SS), hold +11.8 ps (FF) | setup +21.9 ps, hold +11.7 ps | setup +26.6 ps (SS), hold +11.8 ps (FF) | signoff-4 |
+| flat timing, both levels | no negative slack, every corner and mode | setup +17.8 ps (SS func), hold +11.8 ps (FF), every corner and mode passes | setup +21.7 ps, hold +11.7 ps | setup +19.2 ps (SS func, inside a bank; the top's own paths +26.1), hold +11.8 ps (FF), every corner and mode passes (own check) | signoff-4 |
+| core skew, insertion delay | 100 ps, 595 ps, flat | flat at SS: 37.8 ps skew, 291.9 to 359.7 ps insertion | 36.9 ps, 286.5 to 353.0 ps | top only: 37.4 ps skew, 331 ps latency, clock slew 35.6 ps at TT (limit 60); flat at SS: 38.6 ps skew, 291.9 to 360.5 ps insertion | signoff-4 |
 | clock inside the bank | about 250 ps of the 595 ps insertion | 133 ps latency, 18.9 ps skew at SS | 130 ps, 18.8 ps | unchanged bank | signoff-4 |
-| static IR drop | 3% a rail: bank 1%, top 2% | VDD: bank 0.65%, top 1.22%, sum 1.87%; VSS: 0.43%, 0.96%, sum 1.39% (bumps as in the plan's "Power grid") | VDD: 0.63%, 1.21%, sum 1.84%; VSS: 0.42%, 0.96%, sum 1.38% | top VDD 1.22% (partial run mirror-check-3, commit ad4c1b1) | signoff-4 |
-| idle power | at most 15% of full load | whole unit 4.2% (3.33 of 78.92 mW of standard-cell power; top's cells 7.2%, bank 0.2%) | 4.2% (3.29 of 78.05 mW) | not measured | signoff-4 |
-| bilinear rate | 1 quad a cycle | 1024 cycles for 1024 quads | same bench | 1024 cycles (mirror-signoff-2) | signoff-4 (bench) |
+| static IR drop | 3% a rail: bank 1%, top 2% | VDD: bank 0.65%, top 1.22%, sum 1.87%; VSS: 0.43%, 0.96%, sum 1.39% (bumps as in the plan's "Power grid") | VDD: 0.63%, 1.21%, sum 1.84%; VSS: 0.42%, 0.96%, sum 1.38% | top VDD 1.22%, VSS 0.96%; with the released bank's 0.65% and 0.43%: sums 1.87% and 1.39% (own check) | signoff-4 |
+| idle power | at most 15% of full load | whole unit 4.2% (3.33 of 78.92 mW of standard-cell power; top's cells 7.2%, bank 0.2%) | 4.2% (3.29 of 78.05 mW) | whole unit 4.2% (3.34 of 79.24 mW; the top's cells 3.27 of 45.83 mW) (own check) | signoff-4 |
+| bilinear rate | 1 quad a cycle | 1024 cycles for 1024 quads | same bench | 1024 cycles | signoff-4 (bench) |
 | trilinear rate | 1 quad in 2 cycles | 1023 cycles for 512 quads (ideal 1023) | same bench | 1023 cycles | signoff-4 (bench) |
 | anisotropic rate | 2N cycles for N:1 | 1017 cycles for 128 quads at 4:1 (ideal 1017) | same bench | 1017 cycles | signoff-4 (bench) |
 | five textures in turn | 1 quad a cycle | 1024 cycles for 1024 quads | same bench | 1024 cycles; mirror workload 1024 cycles for 1024 quads | signoff-4 (bench) |
 | texels weighted a bank a cycle | 2 to 4 | 4 | 4 | 4 | signoff-4 (bench) |
-| hit latency | at most 10 cycles | 10 by the pipeline's registers, held by assertions in every bench run while the result side does not hold the accumulator; no bench prints the figure (see "Open items") | same RTL | FIGURE hit_latency_cycles 10 (mirror-signoff-2) | plan, "Hit latency"; bench-3 |
+| hit latency | at most 10 cycles | 10 by the pipeline's registers, held by assertions in every bench run while the result side does not hold the accumulator; no bench prints the figure (see "Open items") | same RTL | FIGURE hit_latency_cycles 10 | plan, "Hit latency"; bench-3 |
 | bank starting utilization | 54% | same outline | 54% by the outline script | unchanged | place-1 |
 | channels between partitions | at most 12 um | same floorplan | 11.88 um | unchanged | place-4, signoff-4 |
-| SLVT share | at most 28% at every level | 6.0% (bank, routed), 9.6% (top, routed) | 6.0%, 9.6% | top 9.7% (own check, mirror-eco-1) | signoff-4 |
+| SLVT share | at most 28% at every level | 6.0% (bank, routed), 9.6% (top, routed) | 6.0%, 9.6% | top 9.8% (own check, mirror-eco-2) | signoff-4 |
 | cells the kit update bans | none after the ECO | 0 at both levels, against the 57 cells of the generated list | 0 at both levels: synthesis bars them from the first synthesis on | 0 in synthesis and layout | signoff-4 |
-| kept instances | at least 85% of each partition's | bank 99.97% (4 resized, 1 added of 16,294), top 99.81% (38 resized, 166 added of 108,088) | | signoff-4 | | top 96.9% against 95% (sign-off goal, mirror-signoff-2)
+| kept instances | at least 85% of each partition's | bank 99.97% (4 resized, 1 added of 16,294), top 99.81% (38 resized, 166 added of 108,088) | | top 96.84% against 95% (sign-off goal; own check 96.89%: 451 resized, 235 moved, 120 removed, 2,641 added of 108,254) | signoff-4 |
 | bank cells | about 15,000 (30,000 allowed) | 16,292 placed | 14,804 in synthesis, 16,291 placed | unchanged | signoff-4 |
-| top cells | about 77,000 (154,000 allowed) | 108,247 placed | 78,077 in synthesis, 108,081 placed | 110,825 placed; 79,345 in synthesis | signoff-4 |
+| top cells | about 77,000 (154,000 allowed) | 108,247 placed | 78,077 in synthesis, 108,081 placed | 110,768 placed; 79,338 in synthesis (sign-off's count) | signoff-4 |
 | whole unit in synthesis | about 137,000 | same netlists | 137,293: the top 78,077 and four banks of 14,804 | not counted | signoff-4 |
-| coverage of the RTL | 90% of lines and branches | same RTL | 98.6% of lines, 97.6% of branches (top bench) | coverage check passed (mirror-signoff-2) | signoff-4 |
-| mutants | 26 of 30, 14 of 20 in control | same RTL | 26 of 30 and 18 of 20 (top), 30 of 30 and 19 of 20 (bank) | 26 of 30, 18 of 20 in control (mirror-signoff-2) | signoff-4 |
-| scan | full scan, every chain shifts | same chains | one chain of 21,639 flops through the top and the four banks, and the bank's 1,726, shift | one chain of 21,728 flops shifts (own check, after mirror-eco-1) | signoff-4 |
+| coverage of the RTL | 90% of lines and branches | same RTL | 98.6% of lines, 97.6% of branches (top bench) | 98.8% of lines, 98.0% of branches | signoff-4 |
+| mutants | 26 of 30, 14 of 20 in control | same RTL | 26 of 30 and 18 of 20 (top), 30 of 30 and 19 of 20 (bank) | 26 of 30, 18 of 20 in control; the survivors are the 1.0 ones, none in the mirror logic | signoff-4 |
+| scan | full scan, every chain shifts | same chains | one chain of 21,639 flops through the top and the four banks, and the bank's 1,726, shift | one chain of 21,728 flops shifts (own check) | signoff-4 |
 | outline | at most 5,330 um2 (bank) and 45,960 um2 (top) | unchanged | bank 60.912 x 87.48 um (5,328.6 um2), top 214.38 um square (45,958.8 um2) | unchanged: 214.38 um square | signoff-4 |
 
 ## Layout
@@ -110,9 +112,10 @@ checks of both levels and the floorplan check. Other targets:
 
     make signoff    everything from a clean checkout: both levels to GDS and
                     their whole sign-off runs, the kit update, the ECO of both
-                    levels and its sign-off runs, the project's own checks of
-                    both builds and the hand-off views
-    make release    the release bars on the four sign-off configurations,
+                    levels and its sign-off runs, release 1.1's ECO and its
+                    sign-off run, the project's own checks of the three builds
+                    and the hand-off views
+    make release    the release bars on the five sign-off configurations,
                     against the figures that make signoff recorded
     make kit        the kit update, written into build/kit from the installed kit
     make eco        the ECO of both levels onto the kit update
@@ -127,6 +130,12 @@ clean checkout with `build/` empty it took 2 hours 59 minutes 41 seconds on
 passed (run signoff-4). Most of the time goes to the two tops' sign-off runs
 (their DRC alone about 90 minutes each); the frozen and ECO chains run side by
 side. `make release` then takes about 2 hours 15 minutes more (run release-1).
+Those figures are of release 1.0 alone. With release 1.1 added, a
+clean-checkout run (signoff-5, commit a44533c) took 4 hours 2 minutes and did
+not complete: with three tops' sign-off runs at once and a fourth started by
+hand beside them, the kernel ended the ECO top's run for want of memory.
+Since commit 24e30d1, 1.1's sign-off run waits for the frozen top's; that
+version has not yet had a whole clean-checkout run.
 
 `build/` holds every result and is never committed.
 
@@ -185,9 +194,13 @@ Release 1.1 adds mirrored repeat as a third wrap mode: the register CONTROL at
 0x28 (MIRROR_ENABLE, taken into the core at LOAD) and descriptor bits 53 and
 54, as the plan's section "Release 1.1: mirrored repeat" and the interface's
 register table give them. It is made as a functional ECO on the released top
-of the kit update, with the released ECO bank unchanged. **Release 1.1 is not
-signed off**: its last whole run (mirror-signoff-2) is SIGNOFF FAIL with 26
-checks passed, and the fixes that followed have not had a whole run yet.
+of the kit update, with the released ECO bank unchanged. Its whole sign-off
+run with `--record` is **SIGNOFF PASS**, 30 checks, in both modes at every
+corner (configuration `tmu_mirror`, run signoff-5 at commit a44533c, whose
+1.1 design, flow and layout are those of the commits after it). Its release
+bars are **SIGNOFF PASS**, 31 checks, against that record (run release-2,
+commit 77b0473).
+**Release 1.1 is not yet released**: see "Open for 1.1" below.
 
 - `eco/mirror.patch` holds every change to the 1.0 RTL, model, testbench,
   case generator and cases. `make mirror-src` applies it to a copy in
@@ -197,14 +210,34 @@ checks passed, and the fixes that followed have not had a whole run yet.
   with the kit update's banned cells barred. `make mirror-eco` finds the
   patch by simulating the released top's netlist and the patched synthesis
   side by side (`scripts/netlist_diff.py`), lays it into the released top
-  (`eco/mirror_patch.tcl`), and repairs and routes the touched nets in the
-  kit update's rounds. The record is `runs/mirror-eco-1.rst`, and
-  `runs/tmu_mirror_eco.png` marks the added, resized and moved cells.
+  (`eco/mirror_patch.tcl`: new cells near their fan-in, new flops on the
+  nearest leaf of their gated clock tree and in the scan chain), and repairs
+  and routes the touched nets in the kit update's rounds. The records are
+  `runs/mirror-eco-1.rst` and `runs/mirror-eco-2.rst` (the layout signed
+  off), and `runs/tmu_mirror_eco.png` marks the added, resized and moved
+  cells.
 - `make signoff-mirror` runs the whole sign-off of `tmu_mirror`, and
   `make own-checks-mirror` the own checks of the 1.1 build (reset from X on
   the patched RTL and netlists, scan shift, idle power, SLVT, banned cells,
   kept cells, flat timing and IR shares). `make signoff` and `make release`
   include them.
+
+Figures of 1.1 (run signoff-5 unless named): setup +26.6 ps at SS and hold
++11.8 ps at FF at the top, in both modes at every corner; clock slew 35.6 ps
+at TT (limit 60), skew 37.4 ps, latency 331 ps; IR drop 1.22% (VDD) and 0.96%
+(VSS) at the top; 175.0 mW at full load; 96.84% of the top's instances keep
+their master and place (goal 95%); 2,641 cells added, 451 resized, 291 moved
+and 120 removed by sign-off's count; no banned cell; coverage 98.8% of lines
+and 98.0% of branches; mutants 26 of 30 and 18 of 20 in control, the same
+survivors as in 1.0 and none in the mirror logic; bench: bilinear 1024
+cycles for 1024 quads, mirror workload 1024 cycles for 1024 quads,
+`FIGURE hit_latency_cycles 10`. The own checks on the 1.1 build
+passed in the same run: reset from X on the patched RTL, its synthesis and the
+ECO'd netlist; scan shift through 21,728 flops; SLVT 9.8%; no banned cell;
+96.89% kept by the project's count; idle power 4.2% of full load; flat timing
+of the top with the released bank at every corner and mode (setup +19.2 ps,
+hold +11.8 ps, skew 38.6 ps, insertion at most 360.5 ps); IR sums 1.87% (VDD)
+and 1.39% (VSS). The record of the run is `runs/signoff-5.rst`.
 
 CI (`.ci/run`, `make -j 4 ci`) builds the patched copy and runs the patched
 model's self-checks, the lock, design and bench of `tmu_mirror`, and the proof
@@ -213,19 +246,18 @@ patched RTL (`make mutants-mirror`), the equivalence fault
 (`make mirror-equivalence-fault`), the ECO, its sign-off and its own checks
 run outside CI, in `make signoff`.
 
-Open for 1.1, with the figures of run mirror-signoff-2:
+Open for 1.1:
 
-- Parasitics, power and IR failed, because the new flops' names were not
-  escaped as the layout's other names are. After the fix (commit ad4c1b1)
-  and a rebuild, a partial run (mirror-check-3: frozen, parasitics, power,
-  IR) passes them: 175.1 mW, IR drop 1.22% at the top (VDD). No whole run
-  has been made on that layout yet.
-- Clock slew is 74.8 ps against 60 ps at TT on 24 clock pins, where the new
-  flops load clock gates that drive their flops directly. Not fixed.
-- Hold at FF is +3.5 ps, on the new scan links. Not improved.
-- Not yet run on the 1.1 build: flat timing, IR shares, idle power, the
-  release bars, and `make signoff` from a clean checkout with its time.
-
+- A complete clean-checkout `make signoff` of the three builds, with its time:
+  run signoff-5 signed off `tmu_bank`, `tmu_bank_eco`, `tmu` and `tmu_mirror`
+  but lost the ECO top's run to the memory limit (see above).
+- The hand-off views of 1.1 and a manifest of the three builds: the hand-off
+  step of run signoff-5 stopped on the ECO top's missing run, and
+  `runs/handoff-manifest.txt` is still that of run signoff-4 (1.0 only).
+- Weaknesses: the patch is found by simulation on 12,288 patterns, so it can
+  miss a rare function (sign-off's equivalence is the proof, and it named four
+  such registers, now in `eco/mirror_force.txt`); the reset of the core's copy
+  of MIRROR_ENABLE is not visible at the ports, so it has no fault test.
 
 ## Open items
 
