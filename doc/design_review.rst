@@ -117,24 +117,24 @@ last run.
      - high
      - Release 1.0 ignores the reserved descriptor bits, and its own cases fill them with noise. Descriptor 1 of the edge cases has bit 54 set and `clamp_v` clear, so if the bit acted alone its v axis would mirror and a tap at row -3 would read row 2 in place of row 61. 33 of the 41 descriptors that the edge cases use carry bit 53 or 54, 30 of them on an axis without clamp.
      - A fabric-domain register CONTROL at 0x28 whose bit 0, MIRROR_ENABLE, resets to 0 and reaches the core only with LOAD. Bits 53 and 54 act only while it is set.
-     - Model self-check on the released cases: every result holds with the enable clear, and with it set once bits 53 and 54 are cleared (passes). The released cases on the 1.1 RTL with the enable clear, the mirror cases with it set, and an AHB test of 0x28 for its reset value, write, read and effect after LOAD, in the bench of the 1.1 configuration (all twelve runs pass, and the same runs pass on the ECO'd netlist in gate-level simulation, run signoff-5).
+     - Model self-check on the released cases: every result holds with the enable clear, and with it set once bits 53 and 54 are cleared (passes). The released cases on the 1.1 RTL with the enable clear, the mirror cases with it set, and an AHB test of 0x28 for its reset value, write, read and effect after LOAD, in the bench of the 1.1 configuration (all twelve runs pass, and the same runs pass on the ECO'd netlist in gate-level simulation, runs signoff-5 and signoff-6).
    * - R21
      - medium
      - A mirror position held in [0, 2W * 256) has no headroom at log_width 12. X = 2,096,952 with a probe offset of +384 saturates P at 2,097,151, so probe 0 reads column 8191, folded to 0, with fu = 127 in place of columns 0 and 1 with fu = 56. The summed x weights of pixel 0 come out {0: 383, 1: 256, 2: 256, 3: 129} against {0: 512, 1: 312, 2: 200}. The model saturates in the same way, so the testbench alone would pass.
      - The low log_width + 9 bits taken as a signed number, in [-W * 256, W * 256). It is the same value modulo the period and leaves the headroom of repeat.
-     - Model self-check of this quad (passes). The case mirror_edges holds 24 quads on a texture 4096 texels wide, sampled anisotropically toward -u across the seam at 0, whose results the case generator also computes from exact positions with no 22-bit saturation and compares. The edge run of the testbench on the 1.1 RTL (passes, run signoff-5).
+     - Model self-check of this quad (passes). The case mirror_edges holds 24 quads on a texture 4096 texels wide, sampled anisotropically toward -u across the seam at 0, whose results the case generator also computes from exact positions with no 22-bit saturation and compares. The edge run of the testbench on the 1.1 RTL (passes, runs signoff-5 and signoff-6).
    * - R22
      - medium
      - Copying the whole fan-in cones of the changed front-end and address-generator registers would replace about 3,000 to 3,800 cells (an estimate). The kept share allows removed plus resized plus moved plus 0.95 times added cells of at most about 5,400 of 108,247, and a copied cell counts twice, so the share comes out near 93%.
      - The patch is made at the changed nets: the fold inserted on the wrapped nets and one mask bit for each axis, with new cells placed near their fan-in and new flops on the nearest leaf of their gated clock tree.
-     - Kept-instance figure of the ECO's own check and of sign-off's goal, at least 95%: 96.84% (2,641 added, 451 resized, 291 moved, 120 removed, run signoff-5).
+     - Kept-instance figure of the ECO's own check and of sign-off's goal, at least 95%: 96.84% (2,641 added, 451 resized, 291 moved, 120 removed, runs signoff-5 and signoff-6).
    * - R23
      - low
      - The testbench already has the twelve runs that sign-off allows, so a run of its own for mirrored repeat would be the thirteenth.
      - The mirror workload follows the power window of the workload run, and the function cases join the edge and format runs.
-     - The bench check of the 1.1 sign-off configuration: twelve runs, the mirror workload at 1024 cycles for 1024 quads (passes, run signoff-5).
+     - The bench check of the 1.1 sign-off configuration: twelve runs, the mirror workload at 1024 cycles for 1024 quads (passes, runs signoff-5 and signoff-6).
    * - R24
      - low
      - Port latency less the stated stages reads 11 for an isolated quad with a long header and for a trilinear quad, while the interval from the scheduler to the accumulator stays 10. No isolated quad shows backpressure.
      - The figure is taken on an isolated conflict-free bilinear hit with a short header, against the stated total. The interval itself stays held by the RTL's assertions.
-     - FIGURE hit_latency_cycles of the workload run on the 1.1 RTL, 10, and the assertions in every run (passes, run signoff-5).
+     - FIGURE hit_latency_cycles of the workload run on the 1.1 RTL, 10, and the assertions in every run (passes, runs signoff-5 and signoff-6).

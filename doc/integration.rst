@@ -299,10 +299,13 @@ on the banks' ports carries both its top and its bank side.
 Hand-off views
 --------------
 
-`make handoff` copies the views of both builds into `build/handoff/frozen/` and
-`build/handoff/eco/`, one folder a level (LEVEL is `tmu` or `tmu_bank`), and
-writes `build/handoff/MANIFEST.txt`. `make handoff HANDOFF_BUILDS=frozen`
-leaves out the ECO build.
+`make handoff` copies the views of the three builds into
+`build/handoff/frozen/`, `build/handoff/eco/` and `build/handoff/mirror/`, one
+folder a level (LEVEL is `tmu` or `tmu_bank`), and writes
+`build/handoff/MANIFEST.txt`. Release 1.1 (`mirror/`) has only the top's
+folder: its banks are the released ECO bank, whose views are those under
+`eco/tmu_bank/`, and the manifest says so. `make handoff
+HANDOFF_BUILDS=frozen` leaves out the ECO build and release 1.1.
 
 =================================  ================================================
 file                               contents
@@ -337,6 +340,17 @@ run is not whole or its verdict is not PASS or OPEN, when an SDC or SPEF
 belongs to another level, or when a netlist holds a flop without scan. `make
 handoff-fault` shows each of these failures on an ECO build made of frozen
 files.
+
+The copies carry no date, so that a rebuild of the same commit gives the same
+manifest: the GDS library and structure dates, the SPEF `*DATE` line and any
+date line of an SDC are set to 1 January 2000, and in the sign-off reports the
+seconds of each check and the simulator's run time are set to null and the
+paths made relative. The manifest's header lists these files and says that
+no file still differs between rebuilds by design. The files under `build/`
+keep their own dates. In run signoff-6 the frozen and ECO hand-off gave the
+same checksums as a hand-off of another build of the same layouts for 80 of
+its 84 files; the other 4, the sign-off reports, differ in their lock check
+alone, since that build's runs were made before the 1.0 files were locked.
 
 ECO build
 ---------

@@ -471,3 +471,25 @@ clocks and placement parasitics, so they are estimates.
      - 0
      - 45,959 (die)
      - `release-2 <release-2.rst>`_
+   * - signoff-6
+     - 0177924
+     - both, three builds
+     - make signoff, clean checkout, complete in 4 h 50 min: tmu_bank, tmu_bank_eco, tmu, tmu_eco and tmu_mirror SIGNOFF PASS with --record, every own check passed, hand-off of the three builds (103 files)
+     - +0.027 (1.1 top), +0.018 (ECO top), +0.022 (top), +0.023 (ECO bank), +0.027 (bank)
+     - 0
+     - +0.012
+     - \-
+     - 0
+     - 45,959 (die)
+     - `signoff-6 <signoff-6.rst>`_
+   * - mirror-faults-1
+     - 0177924
+     - tmu, release 1.1
+     - make mirror-faults on the build of signoff-6: each own check of 1.1 fails on its bad input
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `signoff-6 <signoff-6.rst>`_
