@@ -12,11 +12,11 @@ It is built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C) as a top level, `tmu`,
 and a bank partition, `tmu_bank`, hardened once and placed four times. Two
 builds are delivered: the frozen build on the current kit, and the ECO build,
 the same layouts moved onto the kit update by an ECO. **Release 1.0** is the
-ECO build, with the frozen build beside it. Release 1.1, mirrored
-repeat by a functional ECO on the released top, is SIGNOFF PASS in its whole
-run with `--record` (run signoff-5) and under `--release` (run release-2); a
-complete clean-checkout `make signoff` with it and its hand-off are still
-open, so it is not yet released (see "Release 1.1"). Both 1.0 builds are signed off at both
+ECO build, with the frozen build beside it. **Release 1.1 is commit
+8d10cbe**: mirrored repeat by a functional ECO on the released top, SIGNOFF
+PASS in its whole run with `--record` in the same clean-checkout `make
+signoff` as the four 1.0 configurations (run signoff-6) and under `--release`
+(run release-2); see "Release 1.1". Both 1.0 builds are signed off at both
 levels: the four whole sign-off runs are SIGNOFF PASS in both modes at every
 corner (run signoff-4), and the release bars are SIGNOFF PASS on all four (run
 release-1). The ECO kept 99.97% of the bank's instances and 99.81% of the
@@ -35,7 +35,7 @@ the release bars (`signoff run --release`) on the same clone and build, with
 the record of commit 53bdca0. The released figures are those of the ECO
 build; figures of the ECO build rest on the kit update's extraction rules.
 
-| target | specification | released: ECO build | frozen build (pre-ECO) | release 1.1, in work (run signoff-5, commit a44533c, unless named) | run |
+| target | specification | released: ECO build | frozen build (pre-ECO) | release 1.1 (run signoff-6, commit 0177924, unless named) | run |
 | --- | --- | --- | --- | --- | --- |
 | sign-off, bank | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 28 checks | released ECO bank, unchanged | signoff-4 |
 | sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 30 checks | signoff-4 |
@@ -119,7 +119,7 @@ checks of both levels and the floorplan check. Other targets:
                     against the figures that make signoff recorded
     make kit        the kit update, written into build/kit from the installed kit
     make eco        the ECO of both levels onto the kit update
-    make handoff    the hand-off views of both builds, with a manifest
+    make handoff    the hand-off views of the three builds, with a manifest
 
 The project's own checks are reset from X, scan shift, idle power of the
 whole unit, SLVT share, utilization and channels, flat timing across both
@@ -134,8 +134,15 @@ Those figures are of release 1.0 alone. With release 1.1 added, a
 clean-checkout run (signoff-5, commit a44533c) took 4 hours 2 minutes and did
 not complete: with three tops' sign-off runs at once and a fourth started by
 hand beside them, the kernel ended the ECO top's run for want of memory.
-Since commit 24e30d1, 1.1's sign-off run waits for the frozen top's; that
-version has not yet had a whole clean-checkout run.
+Since commit 24e30d1, 1.1's sign-off run waits for the frozen top's. With
+it, `make signoff` on a clean checkout of commit 0177924 with `build/` empty
+took 4 hours 50 minutes 15 seconds and ended with all five sign-off runs
+SIGNOFF PASS, every own check passed and the hand-off of the three builds
+written (run signoff-6); release 1.1's sign-off run, which waits for the
+frozen top's, took 2 hours 10 minutes of it. Every figure of its reports but
+the simulator's run time equals the README's (runs signoff-4 and signoff-5).
+The release bars of 1.1 took 73 minutes at `-j 8` (run release-2). The fault targets of the own checks
+(for 1.1, `make mirror-faults`) are not part of it.
 
 `build/` holds every result and is never committed.
 
@@ -181,14 +188,17 @@ full load and 4.2% of the standard cells' load power at idle; no banned cell;
 99.97% of the bank's and 99.81% of the top's instances kept. The frozen
 figures are beside them in the targets table.
 
-The hand-off views of both builds are written by `make handoff` into
+The hand-off views of the 1.0 builds are written by `make handoff` into
 `build/handoff/`: both levels' routed databases, GDS, DEF and scan netlists,
 the bank's LEF and Liberty for each corner, SPEF for each corner, the SDC of
 each mode and corner, and the power and IR reports. `runs/handoff-manifest.txt`
-lists each of the 84 files with its size and checksum (run signoff-4).
+lists each file with its size and checksum: 84 of the two 1.0 builds and 19
+of release 1.1, 103 in all (run signoff-6). The copies carry no date, so that
+a rebuild of the same commit gives the same manifest; its header names the
+files whose dates are fixed and says that none still differs by design.
 `doc/integration.rst` gives what a chip integration team needs.
 
-## Release 1.1 (in work)
+## Release 1.1
 
 Release 1.1 adds mirrored repeat as a third wrap mode: the register CONTROL at
 0x28 (MIRROR_ENABLE, taken into the core at LOAD) and descriptor bits 53 and
@@ -196,11 +206,28 @@ Release 1.1 adds mirrored repeat as a third wrap mode: the register CONTROL at
 register table give them. It is made as a functional ECO on the released top
 of the kit update, with the released ECO bank unchanged. Its whole sign-off
 run with `--record` is **SIGNOFF PASS**, 30 checks, in both modes at every
-corner (configuration `tmu_mirror`, run signoff-5 at commit a44533c, whose
-1.1 design, flow and layout are those of the commits after it). Its release
-bars are **SIGNOFF PASS**, 31 checks, against that record (run release-2,
-commit 77b0473).
-**Release 1.1 is not yet released**: see "Open for 1.1" below.
+corner (configuration `tmu_mirror`), in the same clean-checkout `make signoff`
+in which the four 1.0 configurations are SIGNOFF PASS (run signoff-6, commit
+0177924). Its release bars are **SIGNOFF PASS**, 31 checks, against the same
+record (run release-2, commit 77b0473, whose design, flow and layout are
+those of 0177924).
+
+**Release 1.1 is commit 8d10cbe.** It adds to 0177924 only the records of run
+signoff-6 and the hand-off manifest of the three builds, so the released
+design, constraints and flow are those signed off in runs signoff-6 and
+release-2. The bank of 1.1 is the released ECO bank of 1.0.
+
+| configuration | whole run, `--record` (signoff-6) | release bars, `--release` |
+| --- | --- | --- |
+| `tmu_bank` (frozen) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks (release-1) |
+| `tmu` (frozen) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (release-1) |
+| `tmu_bank_eco` (1.0, 1.1's bank) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (release-1) |
+| `tmu_eco` (1.0) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks (release-1) |
+| `tmu_mirror` (1.1) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks (release-2) |
+
+`make release` was not run as one command after run signoff-6; the release
+bars of each configuration passed in runs release-1 and release-2 against the
+record that run signoff-6 left unchanged.
 
 - `eco/mirror.patch` holds every change to the 1.0 RTL, model, testbench,
   case generator and cases. `make mirror-src` applies it to a copy in
@@ -222,22 +249,25 @@ commit 77b0473).
   kept cells, flat timing and IR shares). `make signoff` and `make release`
   include them.
 
-Figures of 1.1 (run signoff-5 unless named): setup +26.6 ps at SS and hold
+Figures of 1.1 (runs signoff-5 and signoff-6, the same in both): setup +26.6 ps at SS and hold
 +11.8 ps at FF at the top, in both modes at every corner; clock slew 35.6 ps
 at TT (limit 60), skew 37.4 ps, latency 331 ps; IR drop 1.22% (VDD) and 0.96%
 (VSS) at the top; 175.0 mW at full load; 96.84% of the top's instances keep
 their master and place (goal 95%); 2,641 cells added, 451 resized, 291 moved
-and 120 removed by sign-off's count; no banned cell; coverage 98.8% of lines
+and 120 removed by sign-off's count, which counts the 56 cells both resized
+and moved in both terms; no banned cell; coverage 98.8% of lines
 and 98.0% of branches; mutants 26 of 30 and 18 of 20 in control, the same
 survivors as in 1.0 and none in the mirror logic; bench: bilinear 1024
 cycles for 1024 quads, mirror workload 1024 cycles for 1024 quads,
 `FIGURE hit_latency_cycles 10`. The own checks on the 1.1 build
-passed in the same run: reset from X on the patched RTL, its synthesis and the
+passed in the same runs: reset from X on the patched RTL, its synthesis and the
 ECO'd netlist; scan shift through 21,728 flops; SLVT 9.8%; no banned cell;
 96.89% kept by the project's count; idle power 4.2% of full load; flat timing
 of the top with the released bank at every corner and mode (setup +19.2 ps,
 hold +11.8 ps, skew 38.6 ps, insertion at most 360.5 ps); IR sums 1.87% (VDD)
-and 1.39% (VSS). The record of the run is `runs/signoff-5.rst`.
+and 1.39% (VSS). Each of these checks failed on its bad input in
+`make mirror-faults` on the build of run signoff-6 (run mirror-faults-1). The
+records are `runs/signoff-5.rst` and `runs/signoff-6.rst`.
 
 CI (`.ci/run`, `make -j 4 ci`) builds the patched copy and runs the patched
 model's self-checks, the lock, design and bench of `tmu_mirror`, and the proof
@@ -246,14 +276,13 @@ patched RTL (`make mutants-mirror`), the equivalence fault
 (`make mirror-equivalence-fault`), the ECO, its sign-off and its own checks
 run outside CI, in `make signoff`.
 
-Open for 1.1:
+Open for 1.1 (nothing is in the pending list):
 
-- A complete clean-checkout `make signoff` of the three builds, with its time:
-  run signoff-5 signed off `tmu_bank`, `tmu_bank_eco`, `tmu` and `tmu_mirror`
-  but lost the ECO top's run to the memory limit (see above).
-- The hand-off views of 1.1 and a manifest of the three builds: the hand-off
-  step of run signoff-5 stopped on the ECO top's missing run, and
-  `runs/handoff-manifest.txt` is still that of run signoff-4 (1.0 only).
+- The manifest's reproducibility was compared, not rebuilt: the hand-off of
+  another build of the same layouts gave the same checksums for 80 of the 84
+  files of the 1.0 builds, and its 4 sign-off reports differ only in the lock
+  check, since their runs predate the lock. No second clean-checkout build of
+  commit 0177924 was made.
 - Weaknesses: the patch is found by simulation on 12,288 patterns, so it can
   miss a rare function (sign-off's equivalence is the proof, and it named four
   such registers, now in `eco/mirror_force.txt`); the reset of the core's copy
@@ -281,5 +310,5 @@ Open for 1.1:
   only typical memory views.
 - The kit's extraction rules are the same at every corner, and the kit
   update raises them alike, so each level's three SPEF files carry equal
-  parasitics in both builds (they differ only in their date line in the ECO
-  build).
+  parasitics in both builds (in the hand-off, whose copies carry no date, a
+  level's three files are byte for byte the same).
