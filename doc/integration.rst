@@ -351,6 +351,8 @@ keep their own dates. In run signoff-6 the frozen and ECO hand-off gave the
 same checksums as a hand-off of another build of the same layouts for 80 of
 its 84 files; the other 4, the sign-off reports, differ in their lock check
 alone, since that build's runs were made before the 1.0 files were locked.
+A second clean-checkout build of the same design and flow (run signoff-7)
+wrote a manifest equal to run signoff-6's in all 103 checksums.
 
 ECO build
 ---------

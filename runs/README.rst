@@ -493,3 +493,14 @@ clocks and placement parasitics, so they are estimates.
      - \-
      - \-
      - `signoff-6 <signoff-6.rst>`_
+   * - signoff-7
+     - a95d3e3
+     - both, three builds
+     - second make signoff, clean checkout, complete in 5 h 5 min: all five configurations SIGNOFF PASS with --record, every own check passed, every report figure, layout checksum and the hand-off manifest of 103 files equal to signoff-6's
+     - +0.027 (1.1 top), +0.018 (ECO top), +0.022 (top), +0.023 (ECO bank), +0.027 (bank)
+     - 0
+     - +0.012
+     - \-
+     - 0
+     - 45,959 (die)
+     - `signoff-7 <signoff-7.rst>`_

@@ -141,7 +141,9 @@ SIGNOFF PASS, every own check passed and the hand-off of the three builds
 written (run signoff-6); release 1.1's sign-off run, which waits for the
 frozen top's, took 2 hours 10 minutes of it. Every figure of its reports but
 the simulator's run time equals the README's (runs signoff-4 and signoff-5).
-The release bars of 1.1 took 73 minutes at `-j 8` (run release-2). The fault targets of the own checks
+A second clean-checkout run of the same design and flow (signoff-7, commit
+a95d3e3) took 5 hours 4 minutes 32 seconds with the same results. The
+release bars of 1.1 took 73 minutes at `-j 8` (run release-2). The fault targets of the own checks
 (for 1.1, `make mirror-faults`) are not part of it.
 
 `build/` holds every result and is never committed.
@@ -195,7 +197,9 @@ each mode and corner, and the power and IR reports. `runs/handoff-manifest.txt`
 lists each file with its size and checksum: 84 of the two 1.0 builds and 19
 of release 1.1, 103 in all (run signoff-6). The copies carry no date, so that
 a rebuild of the same commit gives the same manifest; its header names the
-files whose dates are fixed and says that none still differs by design.
+files whose dates are fixed and says that none still differs by design. A
+second clean-checkout build (run signoff-7) wrote the same manifest, all 103
+checksums equal.
 `doc/integration.rst` gives what a chip integration team needs.
 
 ## Release 1.1
@@ -228,6 +232,14 @@ release-2. The bank of 1.1 is the released ECO bank of 1.0.
 `make release` was not run as one command after run signoff-6; the release
 bars of each configuration passed in runs release-1 and release-2 against the
 record that run signoff-6 left unchanged.
+
+A second `make signoff` from a clean checkout (run signoff-7, commit a95d3e3,
+which differs from 0177924 only in documents and records) rebuilt all three
+builds in 5 hours 4 minutes 32 seconds, exit status 0: the five runs are
+SIGNOFF PASS with every figure as in run signoff-6, the routed databases and
+DEF files have the same checksums, every own check gave the same lines, and
+the hand-off manifest it wrote is byte for byte the committed one, all 103
+checksums the same.
 
 - `eco/mirror.patch` holds every change to the 1.0 RTL, model, testbench,
   case generator and cases. `make mirror-src` applies it to a copy in
@@ -278,11 +290,10 @@ run outside CI, in `make signoff`.
 
 Open for 1.1 (nothing is in the pending list):
 
-- The manifest's reproducibility was compared, not rebuilt: the hand-off of
-  another build of the same layouts gave the same checksums for 80 of the 84
-  files of the 1.0 builds, and its 4 sign-off reports differ only in the lock
-  check, since their runs predate the lock. No second clean-checkout build of
-  commit 0177924 was made.
+- `make release` has not been run as one command since release 1.1 joined
+  it; the release bars of each configuration passed in runs release-1 and
+  release-2 against the record that runs signoff-6 and signoff-7 left
+  unchanged. Both clean-checkout builds ran on this one machine.
 - Weaknesses: the patch is found by simulation on 12,288 patterns, so it can
   miss a rare function (sign-off's equivalence is the proof, and it named four
   such registers, now in `eco/mirror_force.txt`); the reset of the core's copy
