@@ -616,3 +616,51 @@ A tag word holds two ways of 23 bits, way 0 in bits 22:0. The valid and LRU bits
 are flops. Data macro word address is {set, way, word index}. The descriptor
 cache word holds the descriptor's low 64 bits and the index's upper 26 bits as
 its tag in bits 89:64. Its valid bits are flops.
+
+Release 1.2: power recovery of the top
+--------------------------------------
+
+Release 1.2 takes back standard-cell power and cells of the routed 1.1 top
+that its final layout does not need, as an ECO on that layout. Function,
+pins, outline, power grid and clock tree stay those of 1.1, and the released
+ECO bank stays the macro. Every target of the earlier sections holds on the
+1.2 build at every level, in both modes at every corner, and its SLVT share
+stays at or below 1.1's 9.8%.
+
+The release's own targets come from the classification of the 1.1 top (run
+recovery-class-1). Its own standard cells take 45.83 mW in the full-load
+window (sign-off's ``power_mw`` less ``macro_power_mw``), and it has 110,768
+placed cells other than fill and taps. Of these, 8,669 are hold buffers from
+seven repairs, which take 0.99 mW in all. The recovery can take back, within
+its margins (hold at FF at least 10 ps in both modes and setup at SS at
+least 20 ps on every changed path, on the ECO rounds' timer):
+
+======================================================  =====  ========
+step                                                    cells  estimate
+======================================================  =====  ========
+hold buffers taken out, one an endpoint fan-in a batch  4,804  0.42 mW
+cells sized down, with 40 ps of setup or more at SS     6,421  0.76 mW
+cells moved to RVT at the same size                     7,441  0.43 mW
+total                                                          1.61 mW
+======================================================  =====  ========
+
+A removed buffer saves its internal and leakage power only, because its
+output wire is still switched by the driver. The sizing estimate scales each
+cell's measured internal and leakage power by the ratio of the new cell's
+mean table values to the old one's in the typical library, and leaves out
+the smaller input capacitance that the driver sees.
+
+The estimate is over 1.0 mW, so the recovery is released. Its targets are:
+
+- The top's standard-cell power in the full-load window is at most 44.8 mW,
+  so at least 1.0 mW is taken back. That is 62% of the estimate, which leaves
+  room for the buffers that the rounds and the router put back and for the
+  coarse power model of sizing.
+- The top has at most 108,000 placed cells. The rounds may put back about
+  0.4 buffers for each rerouted net, as the 1.0 ECO did (166 on 407 nets),
+  so 4,804 removals leave 110,768 - 4,804 + 1,922 = 107,886 cells.
+
+The clock tree (10.52 mW) and its gates (1.28 mW) are outside the recovery,
+since a change there moves hold at every flop. The top's 14,735 flops stay as
+they are: all but 126 are already the smallest scan flop, and the sizing
+step keeps every flop to leave the tree's loads unchanged.
