@@ -20,6 +20,7 @@ ECO_HOLD_MARGIN ?= 10
 ECO_BANK_ROUNDS ?= flow flow
 ECO_TOP_ROUNDS ?= flow flow shift
 ECO_SETTINGS = setup=$(ECO_SETUP_MARGIN) hold=$(ECO_HOLD_MARGIN)
+ECO_REPAIR_SCRIPT ?= $(ECO_ROOT)/tools/eco_repair.tcl
 
 .PHONY: eco eco-bank eco-top eco-figures eco-figures-fault ECO_FORCE
 ECO_FORCE:
@@ -86,7 +87,7 @@ $(1)/rounds.done: $(1)/inputs.stamp
 		echo "round $$$$round ($$$$constraints), before"; \
 		$$(call eco_reports,$(1),$(2),$(3),$$$$input,$(1)/round$$$$round/before); \
 		$$(call eco_orfs,$(1),$(2),$(3)) RUN_TCL=$(ECO_ROOT)/eco/round.tcl ECO_IN=$$$$input ECO_OUT=$(1)/round$$$$round/eco \
-			ECO_MODE=$$$$constraints ECO_BANNED=$(KIT)/banned_cells.txt ECO_REPAIR_TCL=$(ECO_ROOT)/tools/eco_repair.tcl \
+			ECO_MODE=$$$$constraints ECO_BANNED=$(KIT)/banned_cells.txt ECO_REPAIR_TCL=$$(ECO_REPAIR_SCRIPT) \
 			ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) \
 			run-tcl > $(1)/round$$$$round/eco.log 2>&1 || { tail -40 $(1)/round$$$$round/eco.log; exit 1; }; \
 		grep -h 'FLW-096[345]' $(1)/round$$$$round/eco.log; \

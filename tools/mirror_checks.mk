@@ -12,6 +12,7 @@ MIRROR_BANNED ?= $(ROOT)/build/kit/banned_cells.txt
 MIRROR_CHECKS ?= $(MIRROR)/checks
 
 # whole sign-off runs of the two levels, and the power runs of the idle and load windows
+MIRROR_TOP_CONFIG ?= signoff/tmu_mirror.toml
 MIRROR_TOP_RUN ?= $(ROOT)/build/signoff/tmu_mirror
 MIRROR_BANK_RUN ?= $(ROOT)/build/signoff/tmu_bank_eco
 MIRROR_TOP_IDLE_RUN ?= $(ROOT)/build/signoff/power-top-idle-mirror
@@ -105,7 +106,7 @@ mirror-scan-shift-fault: $(SIM_CELLS)
 mirror-figures-power:
 	cd $(ROOT) && signoff run signoff/tmu_bank_eco.toml --only power -D window=load -j 4 --out $(MIRROR_BANK_LOAD_RUN)
 	cd $(ROOT) && signoff run signoff/tmu_bank_eco.toml --only power -D window=idle -j 4 --out $(MIRROR_BANK_IDLE_RUN)
-	cd $(ROOT) && signoff run signoff/tmu_mirror.toml --only power -D window=idle -j 4 --out $(MIRROR_TOP_IDLE_RUN)
+	cd $(ROOT) && signoff run $(MIRROR_TOP_CONFIG) --only power -D window=idle -j 4 --out $(MIRROR_TOP_IDLE_RUN)
 
 mirror-idle-power:
 	cd $(ROOT) && $(PYTHON) scripts/idle_power.py $(MIRROR_BANK_LOAD_RUN)/report.json $(MIRROR_BANK_IDLE_RUN)/report.json
