@@ -4,6 +4,7 @@ include tools/eco.mk
 include tools/mirror.mk
 -include tools/mirror_eco.mk
 -include tools/mirror_checks.mk
+-include tools/recovery.mk
 
 
 .PHONY: help cases model model-test bench bench-bank bench-top ci ci-bench place synth sims signoff
