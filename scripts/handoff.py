@@ -58,8 +58,16 @@ BUILDS = {
             "run": "signoff/tmu_mirror",
         },
     },
+    # release 1.2: the 1.1 top after the power recovery, around the same bank
+    "recovery": {
+        "tmu": {
+            "odb": "recovery/eco/tmu/final.odb",
+            "dir": "recovery/eco/tmu",
+            "run": "signoff/tmu_recovery",
+        },
+    },
 }
-BANK_OF = {"mirror": "eco"}
+BANK_OF = {"mirror": "eco", "recovery": "eco"}
 
 
 def level_files(root, level, paths):
