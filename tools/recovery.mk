@@ -124,7 +124,7 @@ recovery-eco: $(RECOVERY_ECO)/gds.done
 recovery-picture: $(ECO_ROOT)/runs/tmu_recovery_eco.png
 
 $(ECO_ROOT)/runs/tmu_recovery_eco.png: $(RECOVERY_ECO)/final.done
-	cd $(ECO_ROOT) && $(PYTHON) scripts/kept_instances.py --changed $(RECOVERY)/changed.txt \
+	cd $(ECO_ROOT) && $(PYTHON) scripts/kept_instances.py --min 0 --changed $(RECOVERY)/changed.txt \
 		tmu=$(RECOVERY_START)/final.def:$(RECOVERY_ECO)/final.def
 	cd $(ECO_ROOT) && $(PYTHON) scripts/eco_picture.py $(RECOVERY_ECO)/final.def $(RECOVERY)/changed.txt $@ \
 		$(addprefix --lef ,$(MIRROR_LEFS))
@@ -137,8 +137,9 @@ signoff-recovery: recovery-eco signoff-bank-eco | $(SIGNOFF_RECOVERY_AFTER)
 
 # The own checks of 1.1 on the 1.2 build: the same RTL, synthesis and bank,
 # the recovered layout and its sign-off run. The bank's power runs are made
-# again, since make signoff builds no 1.1 checks.
-RECOVERY_CHECK_VARS = MIRROR_LAYOUT=$(RECOVERY_ECO) MIRROR_START=$(RECOVERY_START) MIRROR_CHECKS=$(RECOVERY)/checks \
+# again, since make signoff builds no 1.1 checks. The scan fault cuts a flop
+# that is new since the 1.0 top, so its start is that top.
+RECOVERY_CHECK_VARS = MIRROR_LAYOUT=$(RECOVERY_ECO) MIRROR_START=$(ECO_TOP) MIRROR_CHECKS=$(RECOVERY)/checks \
 	MIRROR_TOP_CONFIG=signoff/tmu_recovery.toml MIRROR_TOP_RUN=$(ECO_ROOT)/build/signoff/tmu_recovery \
 	MIRROR_TOP_IDLE_RUN=$(ECO_ROOT)/build/signoff/power-top-idle-recovery \
 	MIRROR_BANK_LOAD_RUN=$(ECO_ROOT)/build/signoff/power-load-recovery \
@@ -178,3 +179,17 @@ recovery-faults:
 	for fault in $(RECOVERY_FAULTS); do \
 		$(MAKE) --no-print-directory $$fault $(RECOVERY_CHECK_VARS) || { echo "fault test $$fault failed"; status=1; }; \
 	done; exit $$status
+
+# the same classes on the recovered top, with the power of its whole sign-off run
+RECOVERY_AFTER_POWER ?= $(ECO_ROOT)/build/signoff/tmu_recovery/power/instances.tsv
+.PHONY: recovery-class-after
+recovery-class-after: $(RECOVERY_ECO)/final.done
+	@test -f $(RECOVERY_AFTER_POWER) || { echo "$(RECOVERY_AFTER_POWER) is missing: run make signoff-recovery first"; exit 1; }
+	rm -rf $(RECOVERY)/after && mkdir -p $(RECOVERY)/after
+	$(call recovery_slack,$(RECOVERY_ECO)/final.odb,$(RECOVERY)/after/slack)
+	cd $(ECO_ROOT) && $(PYTHON) scripts/recovery_class.py $(addprefix --stage ,$(RECOVERY_STAGES)) --stage recovery=$(RECOVERY_ECO)/final.def \
+		--synthesis build/tmu/synth.v --patch-netlist $(MIRROR_NETLIST) --tree-holds $(RECOVERY_TREE_HOLDS) \
+		--power $(RECOVERY_AFTER_POWER) --slack $(RECOVERY)/after/slack $(addprefix --lef ,$(RECOVERY_CELL_LEFS)) \
+		$(addprefix --liberty ,$(RECOVERY_LIBERTY)) --dont-use "$(RECOVERY_DONT_USE)" --banned $(KIT)/banned_cells.txt \
+		--hold-margin $(RECOVERY_HOLD_MARGIN) --setup-margin $(RECOVERY_SETUP_MARGIN) \
+		--out $(RECOVERY)/after.rst --json $(RECOVERY)/after.json
