@@ -135,8 +135,8 @@ def classify(name, master, first, args):
             index = int(name[4:])
             return "hold: after the tree" if index < args.shift_from else "hold: shift mode"
         return {"placed": "hold: placement", "grt": "hold: global routing", "drt": "hold: detailed routing",
-                "eco": "hold: kit ECO rounds", "mirror": "hold: 1.1 ECO rounds"}[first]
-    if first == "mirror" and (base == "mirror_cell_" or name in args.patch_flops):
+                "eco": "hold: kit ECO rounds", "mirror": "hold: 1.1 ECO rounds", "recovery": "hold: 1.2 rounds"}[first]
+    if first in ("mirror", "recovery") and (base == "mirror_cell_" or name in args.patch_flops):
         return "1.1 patch"
     if base in ("clkbuf_", "clkload", "clkinv", "clkbuf_leaf_", "clkbuf_0_") or name.startswith("clkbuf_") or name.startswith("clkload"):
         return "clock tree"
@@ -159,10 +159,10 @@ def classify(name, master, first, args):
 
 CLASS_ORDER = [
     "synthesis logic", "synthesis flops", "scan", "1.1 patch", "port buffers", "clock tree", "clock gates",
-    "slew and capacitance: placement", "slew and capacitance: global routing", "slew and capacitance: 1.1 ECO rounds",
+    "slew and capacitance: placement", "slew and capacitance: global routing", "slew and capacitance: 1.1 ECO rounds", "slew and capacitance: 1.2 rounds",
     "setup: placement", "setup: after the tree", "setup: global routing", "tie cells",
     "hold: placement", "hold: after the tree", "hold: shift mode", "hold: global routing", "hold: detailed routing",
-    "hold: kit ECO rounds", "hold: 1.1 ECO rounds",
+    "hold: kit ECO rounds", "hold: 1.1 ECO rounds", "hold: 1.2 rounds",
 ]
 
 
@@ -212,7 +212,7 @@ def main():
     order = [name for name, _ in stages]
     final = layouts[order[-1]]
     args.stage_title = {"placed": "placement", "cts": "after the tree", "grt": "global routing", "drt": "detailed routing",
-                        "final": "fill", "eco": "kit ECO rounds", "mirror": "1.1 ECO rounds"}
+                        "final": "fill", "eco": "kit ECO rounds", "mirror": "1.1 ECO rounds", "recovery": "1.2 rounds"}
     args.synthesis = netlist_instances(args.synthesis)
     patched = netlist_instances(args.patch_netlist)
     args.patch_flops = {name for name in patched - args.synthesis if "$_" in name}
