@@ -157,13 +157,13 @@ Scan
 One chain runs from `scan_in` through the top's flip-flops and the four banks
 to `scan_out`. It is stitched by location after the first placement, the core
 clock's flops first and then the fabric clock's, so the order is that of the
-delivered netlists. Every flop of both levels is a scan flop (14,729 at the top
-and 1,726 in each bank, as the hand-off counts them).
+delivered netlists. Every flop of both levels is a scan flop: 14,735 at the
+top in 1.0 and 14,824 in 1.1, and 1,726 in each bank.
 
 ==============================  ==============================================
 item                            value
 ==============================  ==============================================
-chain length                    21,633 flops, 1,726 of them in each bank
+chain length                    21,639 flops (1.0), 21,728 (1.1)
 polarity                        inverting from `scan_in` to `scan_out`
 shift clock                     100 MHz (10 ns) on both `clk` and `hclk`
 shift condition                 `scan_en` and `test_mode` high, resets high
@@ -180,6 +180,21 @@ gates and the gates that synthesis inferred take `scan_en` at their test
 enable, so every flop is clocked in shift. In test mode each reset synchronizer
 is bypassed, so the reset pins drive the resets directly. `scan_out` leaves the
 chain through an AND gate with `test_mode`.
+
+Floorplan
+---------
+
+Four banks stand in a 2x2 arrangement around a central spine that holds the
+top logic and its memories. Shader pins are on the north edge, memory and
+test pins on the south edge, and AHB pins on the east edge. The banks route on
+M1 to M6 and the top on M1 to M7, with M8 and M9 carrying the power mesh. The
+sizes and their derivation are given in the TMU specification, section
+Floorplan.
+
+.. figure:: ../runs/tmu_bank_routed.png
+   :width: 40%
+
+   The routed bank partition
 
 Supply and power grid
 ---------------------
@@ -332,7 +347,9 @@ layout to give other tools.
 
 Each manifest line holds a file's SHA-256 checksum, its size in bytes and its
 path under `build/handoff/`, and comment lines name the sign-off run and
-verdict of each level. `runs/handoff-manifest.txt` is a copy. The target fails,
+verdict of each level. `runs/handoff-manifest.txt` is a copy. It lists 103
+files, 84 of the two 1.0 builds and 19 of release 1.1 (run signoff-6). The
+target fails,
 naming the files or conditions, when an input is missing or empty, when a
 level's DEF or GDS is not the one that its sign-off run read, when the top's
 run did not read the bank's GDS, abstract and views of the same build, when a
@@ -372,6 +389,153 @@ release bars (release-1). The what-if of run whatif-1 put the update's cost at
 5.4 ps of setup at the top and 6.1 ps in the bank; the signed-off layouts lost
 4.0 ps of setup in the bank and 3.9 ps at the top, and gained 0.1 to 0.2 ps of
 hold.
+
+Releases
+--------
+
+`make signoff` from a clean checkout builds release 1.0 and the newest
+release, 1.2, with their sign-off runs and own checks. Release 1.1's layout
+is built again as 1.2's start and held to the checksums that 1.1 recorded
+(`runs/release-1.1-layout.txt`); its sign-off run and own checks are `make
+signoff-mirror` and `make own-checks-mirror`. Each configuration's whole run
+with `--record` must be SIGNOFF PASS in both modes at every corner, and so
+must its release bars with `--release`. `make release` runs those of the
+newest release; a 1.0 configuration stands on run release-1 while its
+recorded figures are unchanged. The release bars add the record check, in which each run's main
+figures must lie within 2% of the committed record (a slack within 2% of the
+period).
+
+Beside sign-off, `make signoff` runs the project's own checks of each build.
+They are reset from X, scan shift, idle power of the whole unit, SLVT share,
+utilization and channels, flat timing across both levels and IR drop against
+each level's share, and on an ECO build also the kept instances and the
+banned cells. Their fault targets (for 1.1, `make mirror-faults`) are not part
+of `make signoff`. The builds and their run times are told in
+`runs/history.rst`.
+
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 is commit 53bdca0. It is the ECO build on the kit update, with the
+frozen build on the current kit beside it, both made by `make signoff` from
+that commit's files. `make kit` writes the kit update into `build/kit` from
+the installed kit, and `make eco` makes the ECO of both levels onto it. The
+release runs (run release-1) were made on a clean clone of commit 7b20920 with
+the record that commit 53bdca0 adds. The two commits differ only in that
+record and in the make target that starts the release runs side by side, so
+the released design, constraints and flow are those of both.
+
+===========================  ===============================  ===============================
+configuration                whole run, `--record`            release bars, `--release`
+===========================  ===============================  ===============================
+`tmu_bank` (frozen)          SIGNOFF PASS, 28 checks          SIGNOFF PASS, 29 checks
+`tmu` (frozen)               SIGNOFF PASS, 29 checks          SIGNOFF PASS, 30 checks
+`tmu_bank_eco` (released)    SIGNOFF PASS, 29 checks          SIGNOFF PASS, 30 checks
+`tmu_eco` (released)         SIGNOFF PASS, 30 checks          SIGNOFF PASS, 31 checks
+===========================  ===============================  ===============================
+
+The whole runs are those of run signoff-4 and the release bars those of run
+release-1. Nothing was open in any configuration, and the pending list is
+empty. The released figures are those of the ECO build in the sections above.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 is commit 8d10cbe. It adds mirrored repeat as described in
+Release 1.1: mirrored repeat above, made as a functional ECO on the released
+top of the kit update. Its bank is the released ECO bank of 1.0, unchanged.
+Commit 8d10cbe adds to commit 0177924 only the records of run signoff-6 and
+the hand-off manifest of the three builds, so the released design,
+constraints and flow are those signed off in runs signoff-6 and release-2. Run
+release-2 was made at commit 77b0473, whose design, flow and layout are those
+of 0177924.
+
+=================================  ===============================  ==========================================
+configuration                      whole run, `--record`            release bars, `--release`
+=================================  ===============================  ==========================================
+`tmu_bank` (frozen)                SIGNOFF PASS, 28 checks          SIGNOFF PASS, 29 checks (release-1)
+`tmu` (frozen)                     SIGNOFF PASS, 29 checks          SIGNOFF PASS, 30 checks (release-1)
+`tmu_bank_eco` (1.0, 1.1's bank)   SIGNOFF PASS, 29 checks          SIGNOFF PASS, 30 checks (release-1)
+`tmu_eco` (1.0)                    SIGNOFF PASS, 30 checks          SIGNOFF PASS, 31 checks (release-1)
+`tmu_mirror` (1.1)                 SIGNOFF PASS, 30 checks          SIGNOFF PASS, 31 checks (release-2)
+=================================  ===============================  ==========================================
+
+The whole runs are those of run signoff-6, all five in the same clean-checkout
+`make signoff`. `make release` was not run as one command after run
+signoff-6. The release bars of each configuration passed in runs release-1
+and release-2 against the record that run signoff-6 left unchanged.
+
+The release is built by these targets. Since release 1.2, `make signoff`
+builds its layout as 1.2's start but runs neither its sign-off nor its own
+checks, which stay targets of their own:
+
+- `eco/mirror.patch` holds every change to the 1.0 RTL, model, testbench, case
+  generator and cases. `make mirror-src` applies it to a copy in
+  `build/mirror/src`, whose design file `signoff/tmu_mirror.toml` reads. The
+  1.0 files stay as released, and `signoff lock` passes.
+- `make mirror-synth` synthesizes the patched top with the 1.0 top's script,
+  with the kit update's banned cells barred.
+- `make mirror-eco` finds the patch by simulating the released top's netlist
+  and the patched synthesis side by side (`scripts/netlist_diff.py`). It lays
+  the patch into the released top (`eco/mirror_patch.tcl`), placing new cells
+  near their fan-in and new flops on the nearest leaf of their gated clock
+  tree and in the scan chain, and repairs and routes the touched nets in the
+  kit update's rounds. The records are `runs/mirror-eco-1.rst` and
+  `runs/mirror-eco-2.rst` (the layout signed off), and
+  `runs/tmu_mirror_eco.png` marks the added, resized and moved cells.
+- `make signoff-mirror` runs the whole sign-off of `tmu_mirror`, and `make
+  own-checks-mirror` the own checks of the 1.1 build.
+
+The figures of the top are the same in runs signoff-5 and signoff-6.
+
+=============================  ==============================================================
+item                           release 1.1
+=============================  ==============================================================
+setup, SS                      +26.6 ps, both modes, every corner
+hold, FF                       +11.8 ps, both modes, every corner
+clock                          slew 35.6 ps at TT (limit 60), skew 37.4 ps, latency 331 ps
+IR drop at the top             1.22% (VDD), 0.96% (VSS)
+power at full load             175.0 mW
+kept instances                 96.84% keep their master and place (goal 95%)
+ECO changes                    2,641 added, 451 resized, 291 moved, 120 removed
+banned cells                   none
+coverage                       98.8% of lines, 98.0% of branches
+mutants                        26 of 30, 18 of 20 in control
+bench                          bilinear 1024 cycles for 1024 quads, mirror workload 1024
+                               cycles for 1024 quads, `FIGURE hit_latency_cycles 10`
+=============================  ==============================================================
+
+The ECO changes are sign-off's count, which counts the 56 cells both resized
+and moved in both terms. The surviving mutants are those of 1.0, and none is
+in the mirror logic.
+
+The own checks on the 1.1 build passed in the same runs.
+
+=============================  ==============================================================
+own check                      release 1.1
+=============================  ==============================================================
+reset from X                   passed on the patched RTL, its synthesis and the ECO'd netlist
+scan shift                     21,728 flops
+SLVT share                     9.8%
+banned cells                   none
+kept instances                 96.89% by the project's count
+idle power                     4.2% of full load
+flat timing                    top with the released bank at every corner and mode: setup
+                               +19.2 ps, hold +11.8 ps, skew 38.6 ps, insertion at most
+                               360.5 ps
+IR sums                        1.87% (VDD), 1.39% (VSS)
+=============================  ==============================================================
+
+Each of these checks failed on its bad input in `make mirror-faults` on the
+build of run signoff-6 (run mirror-faults-1). The records are
+`runs/signoff-5.rst` and `runs/signoff-6.rst`.
+
+CI (`.ci/run`, `make -j 4 ci`) builds the patched copy and runs the patched
+model's self-checks, the lock, design and bench of `tmu_mirror`, and the proof
+that the patched synthesis equals the patched RTL. The mutants and coverage of
+the patched RTL (`make mutants-mirror`), the equivalence fault (`make
+mirror-equivalence-fault`), the ECO, its sign-off and its own checks run
+outside CI; `make signoff` makes the ECO as 1.2's start.
 
 Open items and weaknesses
 -------------------------

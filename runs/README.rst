@@ -4,7 +4,8 @@ Runs
 Each run that decided something has a row here and a record of its own. WNS
 and TNS are setup slack at SS in ns; hold is the worst hold slack at FF. A
 dash means the stage does not give the figure. Placement figures use ideal
-clocks and placement parasitics, so they are estimates.
+clocks and placement parasitics, so they are estimates. The builds and
+releases are told in order in `Build and release history <history.rst>`_.
 
 .. list-table::
    :header-rows: 1
