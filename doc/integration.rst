@@ -537,6 +537,67 @@ the patched RTL (`make mutants-mirror`), the equivalence fault (`make
 mirror-equivalence-fault`), the ECO, its sign-off and its own checks run
 outside CI; `make signoff` makes the ECO as 1.2's start.
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 takes back power and cells of the 1.1 top by an ECO on its
+routed layout: 4,160 hold buffers that the final layout no longer needs are
+removed, 22,744 cells get a smaller size or a slower flavor, and the rounds
+add 806 slew buffers. Function, pins, pin order, outline, power grid and
+clock tree are those of 1.1, and the bank is the released ECO bank, unchanged.
+The targets are derived in the specification's section Release 1.2: power
+recovery of the top, and the runs are recovery-class-1, recovery-eco-1 and
+recovery-signoff-1.
+
+For chip integration nothing changes but the top's timing and power views:
+the same LEF, pins and bank views serve, and the netlist is that of 1.1 with
+buffers removed and cells resized, proved equal to 1.1's synthesis by
+sign-off. The top's SPEF, SDC and power reports are those of the 1.2 run,
+which `make handoff` writes under ``recovery/``.
+
+=================================  ===============================  ==========================================
+configuration                      whole run, `--record`            release bars, `--release`
+=================================  ===============================  ==========================================
+`tmu_recovery` (1.2)               SIGNOFF PASS, 30 checks          pending: run release-3
+=================================  ===============================  ==========================================
+
+=============================  ==============================================================
+item                           release 1.2
+=============================  ==============================================================
+setup, SS                      +25.6 ps (func), +92.5 ps (shift), every corner
+hold, FF                       +8.5 ps, both modes, every corner
+clock                          slew 35.2 ps at TT (limit 60), skew 37.6 ps, latency 332 ps
+IR drop at the top             1.06% (VDD), 0.97% (VSS)
+top's standard cells           44.75 mW at full load (goal 44.8 mW, 1.1: 45.83 mW)
+power at full load             173.9 mW with the banks and memories
+placed cells                   107,414 (goal 108,000, 1.1: 110,768)
+hold buffers                   4,509 (1.1: 8,669)
+banned cells                   none
+SLVT share                     5.9% (1.1: 9.8%)
+coverage, mutants, bench       as 1.1: the RTL, testbench and cases are 1.1's
+=============================  ==============================================================
+
+=============================  ==============================================================
+own check                      release 1.2
+=============================  ==============================================================
+reset from X                   passed on the patched RTL, its synthesis and the 1.2 netlist
+scan shift                     21,728 flops
+idle power                     3.7% of full load (2.90 of 78.15 mW)
+flat timing                    top with the released bank at every corner and mode: setup
+                               +19.2 ps, hold +9.0 ps, skew 38.5 ps, insertion at most
+                               361.2 ps
+IR sums                        1.70% (VDD), 1.39% (VSS)
+=============================  ==============================================================
+
+The worst hold path at sign-off is an input port, ``shd_req_coord[1]``,
+whose budget sign-off takes from a register's clock arrival, while the
+recovery judged it on the SDC's budget, so the 10 ps margin that the
+recovery kept reads 8.5 ps there. `make recovery-eco` builds the layout from
+1.1's (``tools/recovery.mk``), `make signoff-recovery` signs it off, `make
+own-checks-recovery` and `make recovery-faults` run its own checks and their
+faults, and `make recovery-class` and `make recovery-class-after` class the
+cells of the two tops.
+
 Open items and weaknesses
 -------------------------
 

@@ -505,3 +505,47 @@ releases are told in order in `Build and release history <history.rst>`_.
      - 0
      - 45,959 (die)
      - `signoff-7 <signoff-7.rst>`_
+   * - recovery-class-1
+     - 7d63862
+     - tmu, release 1.2
+     - make recovery-class on the 1.1 build of signoff-6: every cell of the 1.1 top by origin, 8,669 hold buffers, 1.61 mW estimated within the margins; the targets set at 44.8 mW and 108,000 cells
+     - +0.020 (rounds' timer)
+     - 0
+     - +0.012
+     - \-
+     - \-
+     - 45,959 (die)
+     - `recovery-class-1 <recovery-class-1.rst>`_
+   * - recovery-eco-1
+     - dc687fb
+     - tmu, release 1.2
+     - make recovery-eco: 4,160 hold buffers out in five batches, 22,679 cells sized or given a slower flavor, three rounds; attempts A, B and D stopped or missed, attempt C signed off
+     - +0.017 (rounds' timer)
+     - 0
+     - +0.011
+     - \-
+     - \-
+     - 45,959 (die)
+     - `recovery-eco-1 <recovery-eco-1.rst>`_
+   * - power-recovery-check
+     - before cb9b257
+     - tmu, release 1.2
+     - sign-off's power check alone on attempt B: 45.17 mW of the top's standard cells, over the 44.8 mW goal
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 45,959 (die)
+     - `recovery-eco-1 <recovery-eco-1.rst>`_
+   * - recovery-signoff-1
+     - dc687fb
+     - tmu, release 1.2
+     - tmu_recovery SIGNOFF PASS with --record, 30 checks, both goals met (44.75 mW, 107,414 cells); own checks of the 1.2 build
+     - +0.026
+     - 0
+     - +0.009
+     - \-
+     - 0
+     - 45,959 (die)
+     - `recovery-signoff-1 <recovery-signoff-1.rst>`_

@@ -121,3 +121,31 @@ tmu_mirror,synth_cells,79338
 tmu_mirror,timed_endpoints,64195
 tmu_mirror,trilinear_rate,0.999023
 tmu_mirror,wire_length_um,693245
+tmu_recovery,aniso_rate,0.993164
+tmu_recovery,bench_aniso_cycles,1017
+tmu_recovery,bench_bilinear_cycles,1024
+tmu_recovery,bench_five_texture_cycles,1024
+tmu_recovery,bench_hit_latency_cycles,10
+tmu_recovery,bench_idle_end_ns,15804
+tmu_recovery,bench_idle_start_ns,14805
+tmu_recovery,bench_load_end_ns,5367
+tmu_recovery,bench_load_start_ns,4345
+tmu_recovery,bench_mirror_bilinear_cycles,1024
+tmu_recovery,bench_texels_per_bank,4
+tmu_recovery,bench_trilinear_cycles,1023
+tmu_recovery,bilinear_rate,1
+tmu_recovery,cell_area_um2,14447.8
+tmu_recovery,core_area_um2,45958.8
+tmu_recovery,die_area_um2,45958.8
+tmu_recovery,excepted_endpoints,1462
+tmu_recovery,exceptions,10
+tmu_recovery,hold_slack_ns,0.008502
+tmu_recovery,max_delays_ns,1
+tmu_recovery,period_ns,1
+tmu_recovery,power_mw,173.927
+tmu_recovery,setup_slack_ns,0.025575
+tmu_recovery,synth_cells,79338
+tmu_recovery,timed_endpoints,64195
+tmu_recovery,top_cell_power_mw,44.7481
+tmu_recovery,trilinear_rate,0.999023
+tmu_recovery,wire_length_um,690491
