@@ -182,3 +182,20 @@ by 3.1 ps. The worst path is again the mirror fold (``ra_cell[6]`` to
 -3.2 to 16.9 ps and no further. On 1.1 the same timer read 19.8 ps there.
 ``runs/tmu_recovery_eco.png`` marks the resized (blue), added (red) and
 moved (green) cells; removed buffers are not drawn.
+
+Weaknesses
+----------
+
+- The sizing step keeps 20 ps through each changed cell when it changes it,
+  but the session's own report after all changes read 17.5 ps: later
+  changes and the timer's incremental updates moved paths that had been
+  judged already. The slack tables after the step and the rounds catch it.
+- The new wiring of downsized cells cost up to 20 ps on the mirror fold,
+  more than the 5 ps guard, so the rounds resized cells back there.
+- The 806 buffers that the rounds' design repair put on nets into or over
+  the banks answer no broken limit; keeping the drivers of the banks'
+  inputs took that from 928 to 806, and the nets over the banks were not
+  traced.
+- The classification's estimate of sizing scaled each cell's power by mean
+  table values and left out the drivers' smaller loads; it said 1.19 mW for
+  sizing and flavors, and sizing took about 0.6 mW in the end.

@@ -151,10 +151,10 @@ Nothing is in the pending list of any configuration.
 - The extraction rules are the same at every corner and the kit update raises
   them alike, so a level's three SPEF files carry equal parasitics in both
   builds (byte for byte in the hand-off, whose copies carry no date).
-- `make release` has not been run as one command since 1.1 joined it. The
-  release bars of each configuration passed in runs release-1 and release-2
-  against the record that runs signoff-6 and signoff-7 left unchanged. Both
-  clean-checkout builds ran on this one machine.
+- `make release` now runs the release bars of 1.2 alone. Those of the 1.0
+  configurations passed in run release-1 and that of 1.1 in run release-2,
+  against records that runs signoff-6 and signoff-7 left unchanged, and they
+  were not run again. Every clean-checkout build ran on this one machine.
 - The 1.1 patch is found by simulation on 12,288 patterns, so it can miss a
   rare function. Sign-off's equivalence is the proof, and it named four such
   registers, now in `eco/mirror_force.txt`. The reset of the core's copy of
