@@ -10,11 +10,12 @@ sign-off's table of instance power in the full-load window (run signoff-6,
 configuration ``tmu_mirror``, the bench's activity on the typical corner) and
 four slack tables of the 1.1 layout written by ``eco/recovery_slack.tcl``,
 one a mode and corner on the kit update's extraction with the ECO rounds'
-timer. The tables below are written by ``scripts/recovery_class.py``. No cell
-was changed before the targets were set in the specification (section
-Release 1.2: power recovery of the top). A 300-cell trial of the sizing
-script on a scratch copy measured its speed only, and its layout was thrown
-away.
+timer. The tables below are written by ``scripts/recovery_class.py``. The
+targets in the specification (section Release 1.2: power recovery of the
+top) come from this record alone. The first batch of run recovery-eco-1 had
+started on a copy of the layout a few minutes before they were written down,
+and none of its figures went into them. A 300-cell trial of the sizing script
+on a scratch copy measured its speed only, and its layout was thrown away.
 
 How cells are classed
 ---------------------
