@@ -558,7 +558,7 @@ which `make handoff` writes under ``recovery/``.
 =================================  ===============================  ==========================================
 configuration                      whole run, `--record`            release bars, `--release`
 =================================  ===============================  ==========================================
-`tmu_recovery` (1.2)               SIGNOFF PASS, 30 checks          pending: run release-3
+`tmu_recovery` (1.2)               SIGNOFF PASS, 30 checks          SIGNOFF PASS, 31 checks (release-3)
 =================================  ===============================  ==========================================
 
 =============================  ==============================================================

@@ -549,3 +549,14 @@ releases are told in order in `Build and release history <history.rst>`_.
      - 0
      - 45,959 (die)
      - `recovery-signoff-1 <recovery-signoff-1.rst>`_
+   * - release-3
+     - e26e4f7
+     - tmu, release 1.2
+     - signoff run --release on tmu_recovery against the record of recovery-signoff-1, 12:04 to 13:01: SIGNOFF PASS, 31 checks
+     - +0.026
+     - 0
+     - +0.009
+     - \-
+     - 0
+     - 45,959 (die)
+     - `recovery-signoff-1 <recovery-signoff-1.rst>`_

@@ -84,3 +84,13 @@ a cut scan input and a flop left out of the chain (a 1.1 flop, new since the
 parasitic file, a broken port net, a negative slack and a skew beyond its
 budget in flat timing. These are the pieces of ``make recovery-faults``,
 run one by one.
+
+Release bars
+------------
+
+``signoff run signoff/tmu_recovery.toml -j 10 --release`` (run release-3),
+on the same build with the record that commit e26e4f7 adds, from 12:04 to
+13:01: SIGNOFF PASS, 31 checks, every main figure within 2% of the
+record. ``runs/signoff/tmu_recovery-release-3.txt`` has its lines. The 1.0
+configurations were not run again, because their recorded figures did not
+change; they stand on run release-1.

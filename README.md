@@ -27,7 +27,7 @@ layout) with its own checks, unless a cell names another.
 | sign-off, bank | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 28 checks | released ECO bank, unchanged | released ECO bank, unchanged | signoff-4 (7b20920) |
 | sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 30 checks, both goals met (recovery-signoff-1) | signoff-4 (7b20920) |
 | release bars, bank | SIGNOFF PASS with `--release` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 29 checks | unchanged bank | unchanged bank | release-1 (7b20920, record of 53bdca0) |
-| release bars, top | SIGNOFF PASS with `--release` | **SIGNOFF PASS**, 31 checks | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 31 checks (release-2, commit 77b0473) | pending: run release-3 | release-1 (7b20920, record of 53bdca0) |
+| release bars, top | SIGNOFF PASS with `--release` | **SIGNOFF PASS**, 31 checks | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 31 checks (release-2, commit 77b0473) | **SIGNOFF PASS**, 31 checks (release-3) | release-1 (7b20920, record of 53bdca0) |
 | core clock, bank | 1.0 ns at SS, no negative slack | setup +23.2 ps (SS), hold +12.3 ps (FF) | setup +27.2 ps, hold +12.1 ps | unchanged bank | unchanged bank | signoff-4 (7b20920) |
 | core clock, top | 1.0 ns at SS, no negative slack | setup +18.0 ps (SS), hold +11.8 ps (FF) | setup +21.9 ps, hold +11.7 ps | setup +26.6 ps (SS), hold +11.8 ps (FF) | setup +25.6 ps (SS), hold +8.5 ps (FF) | signoff-4 (7b20920) |
 | flat timing, both levels | no negative slack, every corner and mode | setup +17.8 ps (SS func), hold +11.8 ps (FF), every corner and mode passes | setup +21.7 ps, hold +11.7 ps | setup +19.2 ps (SS func, inside a bank, the top's own paths +26.1), hold +11.8 ps (FF), every corner and mode passes (own check) | setup +19.2 ps (SS func, inside a bank; the top's own paths +24.9), hold +9.0 ps (FF), every corner and mode passes (own check) | signoff-4 (7b20920) |
@@ -97,6 +97,7 @@ in this form from a clean checkout, so its time with 1.2 is not measured.
 | release-1 | release bars of 1.0, as `make release` runs them | about 2 h 15 min |
 | release-2 | release bars of 1.1 at `-j 8` | 73 min |
 | recovery-signoff-1 | whole sign-off run of 1.2 at `-j 4` | 2 h 22 min |
+| release-3 | release bars of 1.2 at `-j 10` | 57 min |
 
 ## Releases
 
@@ -114,7 +115,7 @@ the routed 1.1 top removes 4,160 hold buffers and sizes 22,744 cells down or
 to slower flavors, so that the top's standard cells take 44.75 mW against
 45.83 mW and the top has 107,414 cells against 110,768. `tmu_recovery` is
 SIGNOFF PASS with `--record` and both goals met (run recovery-signoff-1),
-and its release bars are pending (run release-3).
+and with `--release` (31 checks, run release-3). It becomes a release once the clean-checkout `make signoff` with the 1.0 configurations has passed.
 
 The configurations, hand-off and targets of each release are in the Releases
 section of `doc/integration.rst`, and the builds in order in `runs/history.rst`.
