@@ -57,12 +57,16 @@ module tmu_ahb_slave (
   logic        hresp_q;
   logic [3:0]  data_index;
   logic        data_write;
+  logic        data_mapped;
+  logic        held;
   logic        fabric_write;
   logic        command_wait;
   logic [31:0] core_read;
 
   // address phase decode
   logic [3:0] index;
+  logic       write;
+  logic       request;
   logic       transfer;
   logic       mapped;
   logic       core_register;
@@ -71,25 +75,32 @@ module tmu_ahb_slave (
   logic       refused;
   logic       handshake_idle;
 
-  assign index = haddr[5:2];
-  assign transfer = hsel & hready & ((htrans == HTRANS_NONSEQ) | (htrans == HTRANS_SEQ));
-  assign mapped = (haddr[7:6] == 2'b00) & (haddr[1:0] == 2'b00) & (index <= INDEX_LAST);
+  // An address phase that meets the synchronizer's last cycle of reset is held
+  // with a wait state and answered from its copy in the next cycle, because the
+  // master may start in the first cycle after hresetn rises.
+  assign index = held ? data_index : haddr[5:2];
+  assign write = held ? data_write : hwrite;
+  assign request = hsel & hready & ((htrans == HTRANS_NONSEQ) | (htrans == HTRANS_SEQ));
+  assign transfer = held | request;
+  assign mapped = held ? data_mapped : (haddr[7:6] == 2'b00) & (haddr[1:0] == 2'b00) & (index <= INDEX_LAST) & (hsize == 3'b010);
   assign core_register = (index == INDEX_COMMAND) | (index > INDEX_STATUS);
   assign locked_register = (index != INDEX_ID) & (index <= INDEX_COMMAND);
   assign busy = command_wait | core_active;
-  assign refused = !mapped | (hsize != 3'b010) | (core_register & core_in_reset) | (hwrite & busy & locked_register);
+  assign refused = !mapped | (core_register & core_in_reset) | (write & busy & locked_register);
   assign handshake_idle = ack_toggle == req_toggle;
 
   // data phase
   always_ff @(posedge hclk) begin
     if (!hresetn_sync) begin
       state <= READY;
-      hreadyout_q <= 1'b1;
+      held <= request;
+      hreadyout_q <= !request;
       hresp_q <= 1'b0;
       fabric_write <= 1'b0;
       command_wait <= 1'b0;
       req_toggle <= 1'b0;
     end else begin
+      held <= 1'b0;
       fabric_write <= 1'b0;
       case (state)
         READY: begin
@@ -104,7 +115,7 @@ module tmu_ahb_slave (
               state <= CORE_START;
               hreadyout_q <= 1'b0;
             end else begin
-              fabric_write <= hwrite;
+              fabric_write <= write;
             end
           end
         end
@@ -141,7 +152,8 @@ module tmu_ahb_slave (
   always_ff @(posedge hclk) begin
     if (state == READY && transfer) begin
       data_index <= index;
-      data_write <= hwrite;
+      data_write <= write;
+      data_mapped <= mapped;
     end
   end
 
