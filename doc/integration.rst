@@ -51,7 +51,9 @@ is OKAY until the reset has ended. The resets may be released in either order.
 The shader and the memory partner share `rst_n` with the TMU. After a core
 reset the memory partner holds no credit and waits for the four that the TMU
 returns, one a cycle. A beat of a request made before the reset is dropped and
-counted in FILL_DROPPED.
+counted in FILL_DROPPED. Such a beat may arrive only before memory takes the
+TMU's first request after the reset, because a later one can be mistaken for
+data of a new request under its tag.
 
 Bring-up
 --------
@@ -73,8 +75,9 @@ copying the bases.
 
 A write to COMMAND or to a base register while BUSY is high gets an ERROR
 response and changes nothing. COMMAND and the core's counters are reached by a
-handshake into the core, which extends the data phase by 5 to 6 `hclk` cycles
-at the nominal clocks and at most 12. While the core is in reset (CORE_RESET
+handshake into the core, which extends the data phase by at most 4 `hclk`
+cycles plus 5 `clk` cycles, or 5 to 6 `hclk` cycles at the nominal clocks.
+While the core is in reset (CORE_RESET
 high) such an access gets an ERROR response at once.
 
 Release 1.1: mirrored repeat

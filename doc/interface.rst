@@ -90,8 +90,9 @@ credit on each beat. After a core reset it holds no credit, and the TMU then
 returns four credits, one a cycle. Every beat is written on in the cycle after
 it arrives, so the fill buffer is a single beat register and the four credits
 only bound the beats in flight. The beats of one request arrive in order. Beats of different requests may
-interleave. A beat whose tag has no outstanding request is dropped and counted
-in FILL_DROPPED, and its credit is returned.
+interleave. A request is outstanding from the cycle in which memory takes it
+until its last beat has arrived. A beat whose tag has no outstanding request is
+dropped and counted in FILL_DROPPED, and its credit is returned.
 
 AHB-Lite (east edge)
 ~~~~~~~~~~~~~~~~~~~~
@@ -122,25 +123,27 @@ Writes to read-only registers are ignored with an OKAY response.
 Registers
 ---------
 
-=======  ===============  ======  ========  ======================================================
+=======  ===============  ======  ========  ====================================================================
 offset   name             access  domain    description
-=======  ===============  ======  ========  ======================================================
+=======  ===============  ======  ========  ====================================================================
 0x00     ID               RO      fabric    0x544D5501
 0x04     TEX_BASE_LO      RW      fabric    texture window base, bits [31:6]; bits [5:0] read as 0
-0x08     TEX_BASE_HI      RW      fabric    texture window base, bits [39:32] in [7:0]
+0x08     TEX_BASE_HI      RW      fabric    texture window base, bits [39:32] in [7:0]; bits [31:8] read as 0
 0x0C     DESC_BASE_LO     RW      fabric    descriptor table base, bits [31:5]; bits [4:0] read as 0
-0x10     DESC_BASE_HI     RW      fabric    descriptor table base, bits [39:32] in [7:0]
-0x14     COMMAND          WO      core      bit 0 LOAD, bit 1 INVALIDATE; reads as 0
+0x10     DESC_BASE_HI     RW      fabric    descriptor table base, bits [39:32] in [7:0]; bits [31:8] read as 0
+0x14     COMMAND          WO      core      bit 0 LOAD, bit 1 INVALIDATE, both bits LOAD; reads as 0
 0x18     STATUS           RO      fabric    bit 0 BUSY, bit 1 CORE_RESET, bit 2 LOADED
 0x1C     FILL_DROPPED     RO      core      fill beats that matched no request, 32-bit count
-0x20     QUADS            RO      core      results returned, 32-bit count
-0x24     LINE_MISSES      RO      core      line requests sent, 32-bit count
+0x20     QUADS            RO      core      results taken at the port, 32-bit count
+0x24     LINE_MISSES      RO      core      line requests taken by memory, 32-bit count
 0x28     CONTROL          RW      fabric    bit 0 MIRROR_ENABLE, bits [31:1] read as 0 (release 1.1)
-=======  ===============  ======  ========  ======================================================
+=======  ===============  ======  ========  ====================================================================
 
 The four base registers are shadow copies in the fabric domain. The core works
 from its own copies, which only a LOAD command changes. A fabric reset clears
-the shadow copies and leaves the core's copies and the core untouched.
+the shadow copies and leaves the core's copies and the core untouched. A LOAD
+copies the shadow values held at its COMMAND write, also when a fabric reset
+follows.
 
 CONTROL, added in release 1.1, is a shadow register of the same kind. Writes to
 bits [31:1] are ignored. A write while BUSY is high gets an ERROR response and
@@ -159,9 +162,12 @@ accepted request has returned its result. It then copies all four shadow bases
 into the core, clears every line and descriptor valid bit, sets LOADED and
 accepts requests again. INVALIDATE does the same without the copy and leaves
 LOADED as it was. The drain ends when every unit of the core has been idle for 8
-cycles in a row. A write to COMMAND or to a base register while BUSY is high
-gets an ERROR response and changes nothing. A COMMAND write with neither bit
-set does nothing and does not set BUSY. The core accepts no request after a
+cycles in a row. A request waiting at the port does not count as activity. A
+write to COMMAND or to a base register while BUSY is high gets an ERROR
+response and changes nothing. BUSY is high from the data phase of a COMMAND
+write that starts a command, so a write that BUSY refuses gets ERROR also when
+it is pipelined right behind that COMMAND write. A COMMAND write with neither
+bit set does nothing and does not set BUSY. The core accepts no request after a
 core reset until the first LOAD has finished (LOADED is 0 until then). BUSY
 follows the core, so after a fabric reset it still shows a command that the
 core is running.
@@ -171,9 +177,12 @@ reached by a handshake into the core. The fabric side toggles a request, whose
 register index, write flag, command bits and shadow bases are held until the
 answer, and the core toggles its answer back. Each toggle crosses through a
 two-stage synchronizer. The data phase is extended with HREADYOUT low until the
-core answers, which takes 5 to 6 `hclk` cycles at the nominal clocks and at
-most 12. While the core
+core answers, which takes at most 4 `hclk` cycles plus 5 `clk` cycles, or 5 to
+6 `hclk` cycles at the nominal clocks. While the core
 is in reset (CORE_RESET high) such an access gets an ERROR response at once.
+An access whose data phase is under way when `rst_n` falls ends with an ERROR
+response unless the core's answer reaches the fabric domain before the reset
+does, and the core reset clears whatever the access started.
 Fabric-domain registers answer with no wait state.
 
 Resets
@@ -196,7 +205,13 @@ are ignored. The reset pins reach only their synchronizers, so the outputs
 follow the reset after the synchronizer's two stages. The memory partner and
 the shader share `rst_n`, so requests and credits outstanding at the reset are
 forgotten on both sides. A beat that still arrives after the reset is dropped
-and counted.
+and counted. Such a beat may arrive only before memory takes the TMU's first
+request after the reset, because a later one can be mistaken for data of a new
+request under its tag.
+
+CORE_RESET is the synchronized core reset, synchronized again into `hclk`. It
+clears, and core-domain registers answer again, at most 2 `clk` cycles plus 2
+`hclk` cycles after `rst_n` rises.
 
 After the third rising edge of `hclk` that follows the fall of `hresetn`, until the reset
 has ended, `ahb_hreadyout` is high and `ahb_hresp` is OKAY, and the AHB slave
@@ -204,6 +219,8 @@ takes no transfer. The core ignores fabric requests from the
 cycle in which it sees the fabric reset until the reset has ended, and a
 command that was in progress completes in the core with no effect on the
 fabric side.
+
+A COMMAND write whose data phase is cut by `hresetn` may or may not run.
 
 Conflicting requests
 --------------------

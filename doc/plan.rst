@@ -240,21 +240,23 @@ Levels are stored one after another from the descriptor's `base_line`. Each
 level is an array of lines in row-major order. A line covers a tile of texels
 whose shape depends on the format:
 
-=======  ==============  =========  ===========  =====================================
-format   code            block      line tile    line contents
-=======  ==============  =========  ===========  =====================================
-RGBA8    0               texel, 4 B 4 x 4        16 texels grouped by parity
-BC1      1               8 B        16 x 8       4 x 2 blocks
-BC3      2               16 B       8 x 8        2 x 2 blocks
-BC4      3               8 B        16 x 8       4 x 2 blocks
-BC5      4               16 B       8 x 8        2 x 2 blocks
-=======  ==============  =========  ===========  =====================================
+=======  ==============  ===========  ===========  =====================================
+format   code            block        line tile    line contents
+=======  ==============  ===========  ===========  =====================================
+RGBA8    0               texel, 4 B   4 x 4        16 texels grouped by parity
+BC1      1               8 B          16 x 8       4 x 2 blocks
+BC3      2               16 B         8 x 8        2 x 2 blocks
+BC4      3               8 B          16 x 8       4 x 2 blocks
+BC5      4               16 B         8 x 8        2 x 2 blocks
+=======  ==============  ===========  ===========  =====================================
 
 With tile width tw and height th, level l has cl = max(1, wl / tw) columns and
 rl = max(1, hl / th) rows of lines. Its first line is base_line + O_l with
 O_0 = 0 and O_(l+1) = O_l + cl * rl. The line holding texel (x, y) is
 O_l + (y / th) * cl + (x / tw) from the level's first line, and the texel's
-place in the tile is ix = x mod tw, iy = y mod th.
+place in the tile is ix = x mod tw, iy = y mod th. Line offsets are taken
+modulo 2^28, so a texture that runs past the end of the window continues at
+its start.
 
 A line is eight 64-bit words, w = 0 to 7, where word w holds bytes 8w to 8w + 7.
 Within a line:
@@ -307,7 +309,8 @@ The accumulator is 32 bits and cleared at the start of each quad. Over a quad th
 mip weights of each probe sum to 256 and each pixel's bilinear weights to 256, so
 acc is at most 255 * 65536 * N.
 
-The result channel is acc / (255 * 65536 * N), rounded to FP16 as follows:
+The result channel approximates acc / (255 * 65536 * N) in FP16, and the
+following steps define it:
 
 1. If acc = 0 the result is +0.
 2. Let e be the bit position of acc's leading one. The 16-bit mantissa is
@@ -319,6 +322,10 @@ The result channel is acc / (255 * 65536 * N), rounded to FP16 as follows:
    nearest FP16 value, subnormals included, ties to even. A rounded value below
    2^-14 then gives +0, so the result has no subnormals. The value never
    exceeds 1.0.
+
+A nonzero result lies within one FP16 ulp of the quotient but is not always
+the nearest FP16 value. A flat texel value of 239, for example, gives 0x3B7F at
+N = 1 and 0x3B80 at N = 5 and N = 10.
 
 Descriptors
 -----------
