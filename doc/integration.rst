@@ -46,7 +46,9 @@ reset two edges late. From the third rising edge of `clk` after `rst_n` falls,
 `shd_req_ready`, `shd_rsp_valid`, `mem_req_valid` and `mem_fill_credit` are low
 until the reset has ended, and fill beats are ignored. From the third rising
 edge of `hclk` after `hresetn` falls, `ahb_hreadyout` is high and `ahb_hresp`
-is OKAY until the reset has ended. The resets may be released in either order.
+is OKAY until the reset has ended. The AHB slave takes a transfer from the
+first `hclk` cycle after `hresetn` rises, with one wait state more in that
+cycle. The resets may be released in either order.
 
 The shader and the memory partner share `rst_n` with the TMU. After a core
 reset the memory partner holds no credit and waits for the four that the TMU

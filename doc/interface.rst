@@ -183,7 +183,8 @@ is in reset (CORE_RESET high) such an access gets an ERROR response at once.
 An access whose data phase is under way when `rst_n` falls ends with an ERROR
 response unless the core's answer reaches the fabric domain before the reset
 does, and the core reset clears whatever the access started.
-Fabric-domain registers answer with no wait state.
+Fabric-domain registers answer with no wait state, except in the first cycle
+after a fabric reset (see Resets).
 
 Resets
 ------
@@ -213,12 +214,16 @@ CORE_RESET is the synchronized core reset, synchronized again into `hclk`. It
 clears, and core-domain registers answer again, at most 2 `clk` cycles plus 2
 `hclk` cycles after `rst_n` rises.
 
-After the third rising edge of `hclk` that follows the fall of `hresetn`, until the reset
-has ended, `ahb_hreadyout` is high and `ahb_hresp` is OKAY, and the AHB slave
-takes no transfer. The core ignores fabric requests from the
-cycle in which it sees the fabric reset until the reset has ended, and a
-command that was in progress completes in the core with no effect on the
-fabric side.
+After the third rising edge of `hclk` that follows the fall of `hresetn`, until
+the reset has ended, `ahb_hreadyout` is high and `ahb_hresp` is OKAY, and the
+AHB slave takes no transfer. The master must drive IDLE while `hresetn` is low,
+as AHB-Lite requires. The AHB slave takes a transfer from the first `hclk`
+cycle after `hresetn` rises. The synchronizer still holds the slave in reset at
+the end of that cycle, so a transfer whose address phase falls in it gets one
+wait state more and then takes effect exactly as one a cycle later does. The
+core ignores fabric requests from the cycle in which it sees the fabric reset
+until the reset has ended, and a command that was in progress completes in the
+core with no effect on the fabric side.
 
 A COMMAND write whose data phase is cut by `hresetn` may or may not run.
 
