@@ -1212,6 +1212,108 @@ module tmu_tb;
     clear_shadows();
   endtask
 
+  // response and wait states of transfer i
+  task automatic check_early_transfer(input int i, input logic [7:0] offset, input string what);
+    int limit = fabric_register(offset) ? 1 : u_ahb.max_waits;
+    if (u_ahb.error[i]) fail($sformatf("%s got ERROR, expected OKAY", what));
+    else if (u_ahb.waits[i] > limit)
+      fail($sformatf("%s took %0d wait states, expected at most %0d", what, u_ahb.waits[i], limit));
+  endtask
+
+  // A master that shares hresetn may start in the first hclk cycle after the
+  // release, while the slave's synchronized reset is still low. Each trial
+  // starts one transfer there or in one of the next two cycles.
+  task automatic early_transfer_trial(input int kind, input int cycle, input int quad);
+    string       when = $sformatf("in hclk cycle %0d after the fabric reset", cycle + 1);
+    string       what;
+    int          index = 2 * $urandom_range(1);
+    logic [7:0]  offset = 8'(REG_TEX_BASE_LO + 4 * index);
+    string       base = index == 0 ? "TEX_BASE_LO" : "DESC_BASE_LO";
+    logic [7:0]  other;
+    logic [31:0] value;
+    int          descs;
+    realtime     phase;
+
+    // the quad's descriptor is cached
+    stream(quad, quad + 1);
+    descs = u_mem.desc_requests;
+    stream(quad, quad + 1);
+    if (u_mem.desc_requests != descs)
+      fail($sformatf("quad %0d made a descriptor request when run twice in a row, expected a hit", quad));
+
+    // the core's last answer differs from QUADS
+    reg_expect(REG_STATUS, 32'h4, 32'h7);
+    reg_expect(REG_QUADS, results);
+    other = u_mem.line_requests != results ? REG_LINE_MISSES : REG_FILL_DROPPED;
+    if (other == REG_FILL_DROPPED && u_mem.dropped_sent == results)
+      fail($sformatf("LINE_MISSES and FILL_DROPPED both equal QUADS (%0d), expected one to differ", results));
+    reg_expect(other, other == REG_LINE_MISSES ? u_mem.line_requests : u_mem.dropped_sent);
+    do value = $urandom() & shadow_mask(index); while (value == 0 || value == shadow[index]);
+    case (kind)
+      0: what = $sformatf("%s write of %h %s", base, value, when);
+      1: what = {"INVALIDATE written ", when};
+      default: what = {"QUADS read ", when};
+    endcase
+
+    // release at a random phase between two hclk edges
+    hresetn = 0;
+    #(fabric_reset_length());
+    @(posedge hclk);
+    phase = hclk_period * real'(10 + $urandom_range(980)) / 1000.0;
+    #(phase);
+    hresetn = 1;
+    clear_shadows();
+    $display("fabric reset released %0.3f ns after an hclk edge, then the %s", phase, what);
+    repeat (cycle) @(posedge hclk);
+
+    case (kind)
+      0: begin
+        u_ahb.seq.push_back(u_ahb.make(1, address_of(offset), value));
+        u_ahb.seq.push_back(u_ahb.make(0, address_of(offset), '0));
+        u_ahb.run();
+        if (u_ahb.aborted) fail($sformatf("%s aborted by a fabric reset", what));
+        check_early_transfer(0, offset, what);
+        check_early_transfer(1, offset, {"read back after the ", what});
+        if (u_ahb.rdata[1] != value) fail($sformatf("%s reads back %h", what, u_ahb.rdata[1]));
+        shadow[index] = value;
+        check_bases();
+      end
+      1: begin
+        u_ahb.seq.push_back(u_ahb.make(1, address_of(REG_COMMAND), CMD_INVALIDATE));
+        u_ahb.seq.push_back(u_ahb.make(0, address_of(REG_STATUS), '0));
+        u_ahb.run();
+        if (u_ahb.aborted) fail($sformatf("%s aborted by a fabric reset", what));
+        check_early_transfer(0, REG_COMMAND, what);
+        check_early_transfer(1, REG_STATUS, {"STATUS read behind the ", what});
+        if (!u_ahb.rdata[1][BUSY])
+          fail($sformatf("STATUS reads %h right after the %s, expected BUSY", u_ahb.rdata[1], what));
+        wait_idle(1);
+        descs = u_mem.desc_requests;
+        stream(quad, quad + 1);
+        if (u_mem.desc_requests == descs)
+          fail($sformatf("quad %0d made no descriptor request after the %s, expected one because %s",
+                         quad, what, "the descriptor cached before the reset is invalid"));
+      end
+      default: begin
+        u_ahb.seq.push_back(u_ahb.make(0, address_of(REG_QUADS), '0));
+        u_ahb.run();
+        if (u_ahb.aborted) fail($sformatf("%s aborted by a fabric reset", what));
+        check_early_transfer(0, REG_QUADS, what);
+        if (u_ahb.rdata[0] != results)
+          fail($sformatf("%s returned %0d, expected %0d (register %h read before the reset holds %0d)", what,
+                         u_ahb.rdata[0], results, other,
+                         other == REG_LINE_MISSES ? u_mem.line_requests : u_mem.dropped_sent));
+      end
+    endcase
+  endtask
+
+  task automatic early_transfers();
+    int quad = $urandom_range(quad_coord.size() - 1);
+    for (int cycle = 0; cycle < 3; cycle++)
+      for (int kind = 0; kind < 3; kind++) early_transfer_trial(kind, cycle, quad);
+    write_case_registers();
+  endtask
+
   task automatic test_reset_fabric();
     string names [$];
     logic [31:0] data;
@@ -1262,6 +1364,7 @@ module tmu_tb;
     configure();
     stream(next_quad, n);
     check_counters();
+    early_transfers();
   endtask
 
   // retries LOAD until it is taken, as across the end of a core reset
