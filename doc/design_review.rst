@@ -66,8 +66,8 @@ last run.
    * - R10
      - medium
      - The AHB slave cannot see a core reset, so an access during bring-up reaches logic in reset or stalls the bus.
-     - Each reset is synchronized into the other domain. Core-domain accesses get ERROR during a core reset, and the core ignores a fabric in reset.
-     - Bench runs `reset_core`, `reset_fabric` and `reset_both` (pass, run route-3).
+     - Each reset is synchronized into the other domain. Core-domain accesses get ERROR during a core reset, and the core ignores a fabric in reset. A transfer in the first `hclk` cycle after `hresetn` rises gets one wait state while the synchronizer ends the slave's reset, and then takes effect.
+     - Bench runs `reset_core`, `reset_fabric` and `reset_both` (pass, run route-3). `reset_fabric` also makes a base write, a COMMAND write and a counter read in each of the first three `hclk` cycles after a fabric reset (passes, run reset-first-1).
    * - R11
      - high
      - With registers at the spine edge the hit latency is 11 cycles.
