@@ -3,7 +3,10 @@
 # equivalence check named them (run mirror-signoff-1): the AHB slave's state
 # and response registers see the decode of offset 0x28, which a random address
 # almost never hits, and one column bit of the fold depends on a rare
-# combination of level size and tile width. Their whole fan-in is rebuilt.
+# combination of level size and tile width. The write strobe sees the
+# transfer held in the fabric reset's last cycle, which the patterns never
+# reach. Their whole fan-in is rebuilt.
+u_ahb.fabric_write
 u_ahb.hreadyout
 u_ahb.hresp
 u_ahb.state[0]
