@@ -97,8 +97,8 @@ foreach macro [get_cells * -filter "is_macro == 1"] {
 set blocks {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set outline [$inst getBBox]
+    lappend blocks [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]]
 }
 set over 0
 foreach net [[ord::get_db_block] getNets] {
@@ -109,16 +109,16 @@ foreach net [[ord::get_db_block] getNets] {
     set x1 -1e12
     set y1 -1e12
     foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        set x0 [expr {min($x0, [$box xMin])}]
-        set y0 [expr {min($y0, [$box yMin])}]
-        set x1 [expr {max($x1, [$box xMax])}]
-        set y1 [expr {max($y1, [$box yMax])}]
+        set pin_box [$iterm getBBox]
+        set x0 [expr {min($x0, [$pin_box xMin])}]
+        set y0 [expr {min($y0, [$pin_box yMin])}]
+        set x1 [expr {max($x1, [$pin_box xMax])}]
+        set y1 [expr {max($y1, [$pin_box yMax])}]
         if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getName] }
     }
     if {$driver eq ""} continue
-    foreach block $blocks {
-        lassign $block bx0 by0 bx1 by1
+    foreach outline $blocks {
+        lassign $outline bx0 by0 bx1 by1
         if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
             dict set protected $driver 1
             dict set protected [string map {[ \\[ ] \\]} $driver] 1
