@@ -10,20 +10,20 @@ tmu,bench_load_start_ns,4345
 tmu,bench_texels_per_bank,4
 tmu,bench_trilinear_cycles,1023
 tmu,bilinear_rate,1
-tmu,cell_area_um2,14609.4
+tmu,cell_area_um2,14781.5
 tmu,core_area_um2,45958.8
 tmu,die_area_um2,45958.8
-tmu,excepted_endpoints,1456
+tmu,excepted_endpoints,1458
 tmu,exceptions,10
-tmu,hold_slack_ns,0.011743
+tmu,hold_slack_ns,0.0118
 tmu,max_delays_ns,1
 tmu,period_ns,1
-tmu,power_mw,173.82
-tmu,setup_slack_ns,0.021907
-tmu,synth_cells,78077
-tmu,timed_endpoints,63839
+tmu,power_mw,173.599
+tmu,setup_slack_ns,0.016451
+tmu,synth_cells,77873
+tmu,timed_endpoints,63847
 tmu,trilinear_rate,0.999023
-tmu,wire_length_um,654485
+tmu,wire_length_um,662751
 tmu_bank,bench_aniso_cycles,1017
 tmu_bank,bench_bilinear_cycles,1024
 tmu_bank,bench_five_texture_cycles,1024
@@ -78,21 +78,21 @@ tmu_eco,bench_load_start_ns,4345
 tmu_eco,bench_texels_per_bank,4
 tmu_eco,bench_trilinear_cycles,1023
 tmu_eco,bilinear_rate,1
-tmu_eco,cell_area_um2,14622.6
+tmu_eco,cell_area_um2,14796.4
 tmu_eco,core_area_um2,45958.8
 tmu_eco,die_area_um2,45958.8
-tmu_eco,eco_kept_share,0.998115
-tmu_eco,excepted_endpoints,1456
+tmu_eco,eco_kept_share,0.997624
+tmu_eco,excepted_endpoints,1458
 tmu_eco,exceptions,10
-tmu_eco,hold_slack_ns,0.011789
+tmu_eco,hold_slack_ns,0.012267
 tmu_eco,max_delays_ns,1
 tmu_eco,period_ns,1
-tmu_eco,power_mw,174.694
-tmu_eco,setup_slack_ns,0.018021
-tmu_eco,synth_cells,78077
-tmu_eco,timed_endpoints,63839
+tmu_eco,power_mw,174.469
+tmu_eco,setup_slack_ns,0.016515
+tmu_eco,synth_cells,77873
+tmu_eco,timed_endpoints,63847
 tmu_eco,trilinear_rate,0.999023
-tmu_eco,wire_length_um,654725
+tmu_eco,wire_length_um,663060
 tmu_mirror,aniso_rate,0.993164
 tmu_mirror,bench_aniso_cycles,1017
 tmu_mirror,bench_bilinear_cycles,1024
