@@ -90,45 +90,6 @@ foreach macro [get_cells * -filter "is_macro == 1"] {
     }
 }
 
-# Drivers of nets that run over a block keep their cells as well. The router's
-# repair wants sharper edges there, and after sizing it buffered 777 nets
-# that no limit had failed on. A net counts when the box of its pins meets a
-# block.
-set blocks {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set outline [$inst getBBox]
-    lappend blocks [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]]
-}
-set over 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "SIGNAL"} continue
-    set driver ""
-    set x0 1e12
-    set y0 1e12
-    set x1 -1e12
-    set y1 -1e12
-    foreach iterm [$net getITerms] {
-        set pin_box [$iterm getBBox]
-        set x0 [expr {min($x0, [$pin_box xMin])}]
-        set y0 [expr {min($y0, [$pin_box yMin])}]
-        set x1 [expr {max($x1, [$pin_box xMax])}]
-        set y1 [expr {max($y1, [$pin_box yMax])}]
-        if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getName] }
-    }
-    if {$driver eq ""} continue
-    foreach outline $blocks {
-        lassign $outline bx0 by0 bx1 by1
-        if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
-            dict set protected $driver 1
-            dict set protected [string map {[ \\[ ] \\]} $driver] 1
-            incr over
-            break
-        }
-    }
-}
-utl::info FLW 976 "$over nets over a block keep their drivers"
-
 # candidates, the most setup slack first
 set candidates {}
 foreach inst [get_cells *] {
