@@ -5,8 +5,8 @@ The TMU is delivered as the top level `tmu` with four copies of the hardened
 bank `tmu_bank` inside it, in two builds. The frozen build is the layout that
 was signed off on the current kit. The ECO build is the same layout moved onto
 the kit update by an ECO. Release 1.0 is the ECO build, with the frozen build
-beside it; all four sign-off configurations pass the release bars (run
-release-1). This note gives what a chip integrator needs beyond
+beside it. All four sign-off configurations are SIGNOFF PASS in their whole
+runs (run reset-signoff-1). This note gives what a chip integrator needs beyond
 the ports and registers of the TMU interface. Each figure names the run that
 made it (see the run records).
 
@@ -23,10 +23,10 @@ clock        pin      func        shift       notes
 Setup uncertainty is 30 ps on `clk` and 80 ps on `hclk`, and hold uncertainty
 is 8 ps on both. The clock trees are built inside the TMU, so both clocks are
 propagated. Over the sinks of both levels the core clock's insertion delay at
-SS is 286.5 to 353.0 ps with 36.9 ps of skew (run flat-4). In
-func mode every path between `clk` and `hclk` ends in a two-stage synchronizer
-or in data that a synchronized handshake holds steady, and is bounded to 1.0
-ns.
+SS is 269.6 to 344.7 ps with 45.6 ps of skew in the frozen build (run
+reset-checks-1). In func mode every path between `clk` and `hclk` ends in a
+two-stage synchronizer or in data that a synchronized handshake holds steady,
+and is bounded to 1.0 ns.
 
 Resets
 ------
@@ -228,13 +228,14 @@ to 3% a rail, shared out as 1% inside a bank and 2% at the top.
 =============  ======  ======  ======
 rail, build    bank    top     sum
 =============  ======  ======  ======
-VDD, ECO       0.65%   1.22%   1.87%
-VSS, ECO       0.43%   0.96%   1.39%
-VDD, frozen    0.63%   1.21%   1.84%
-VSS, frozen    0.42%   0.96%   1.38%
+VDD, ECO       0.646%  1.348%  1.994%
+VSS, ECO       0.426%  1.113%  1.539%
+VDD, frozen    0.633%  1.343%  1.976%
+VSS, frozen    0.424%  1.092%  1.516%
 =============  ======  ======  ======
 
-All four from run signoff-4 (the top's VDD drop is 8.55 mV in the ECO build).
+The bank and top figures come from run reset-signoff-1 and the sums from run
+reset-checks-1. The top's VDD drop is 9.43 mV in the ECO build.
 
 The drop is static, at 0.70 V and the power of the load window at TT. A sparser
 feed raises the top's figure, which has the larger share.
@@ -244,29 +245,30 @@ Power
 
 Power is measured at TT in func mode over two windows of the bench's workload
 run: the load window (4,345 to 5,367 ns) and the idle window (14,805 to 15,804
-ns), in which both clocks run and no request arrives. The whole TMU draws 174.7
-mW over the load window in the ECO build and 173.8 mW in the frozen build (run
-signoff-4). The four banks take 25.83 mW each (25.75 frozen), the top's
-standard cells about 45.5 mW and the top's three memories the rest.
+ns), in which both clocks run and no request arrives. The whole TMU draws 174.5
+mW over the load window in the ECO build and 173.6 mW in the frozen build (run
+reset-signoff-1). The four banks take 25.83 mW each (25.75 frozen), the top's
+standard cells 45.3 mW (44.7 frozen) and the top's three memories the rest.
 
 =========================  ==========  ==========  ======  ========================
 standard cells, ECO build  load (mW)   idle (mW)   share   run
 =========================  ==========  ==========  ======  ========================
-top                        45.52       3.26        7.2%    signoff-4
-one bank                   8.35        0.02        0.2%    signoff-4
-whole unit                 78.92       3.33        4.2%    signoff-4
+top                        45.29       3.18        7.0%    reset-checks-1
+one bank                   8.35        0.02        0.2%    reset-checks-1
+whole unit                 78.70       3.26        4.1%    reset-checks-1
 =========================  ==========  ==========  ======  ========================
 
-The frozen build gives 44.95 and 3.22 mW at the top, 8.27 and 0.02 mW in a
-bank, and 4.2% for the whole unit (78.05 and 3.29 mW, run signoff-4).
+The frozen build gives 44.73 and 3.14 mW at the top, 8.27 and 0.02 mW in a
+bank, and 4.1% for the whole unit (77.83 and 3.22 mW, run reset-checks-1).
 
 The specification allows the whole unit's standard cells 15% of full load at
 idle. With the core clock gate closed, the top's idle power is the free tree
 that feeds the request input, the register side, the miss unit, the
 synchronizers and the gates (about 1 mW), and leakage. A bank's memories draw
-17.48 mW at load and about 9.39 mW at idle (runs signoff-4 and figures-1). Activity comes from a simulation without
-cell delays, so glitch power is left out, and the memories' power rests on
-their Liberty and the specification's macro figures.
+17.48 mW at load (17.47 mW frozen) and 9.39 mW at idle in both builds (run
+reset-checks-1). Activity comes from a simulation without cell delays, so
+glitch power is left out, and the memories' power rests on their Liberty and
+the specification's macro figures.
 
 Timing views and corners
 ------------------------
@@ -288,13 +290,13 @@ on them is an estimate, and the constraints derate them by 10%. Each bank view
 is written from the routed bank in a session of its own, without the clock
 port's driving cell. One set of extraction rules serves every corner.
 
-==================  =========  =========  ==============
+==================  =========  =========  ================
 frozen build        setup, SS  hold, FF   run
-==================  =========  =========  ==============
-bank                +27.2 ps   +12.1 ps   signoff-4
-top                 +21.9 ps   +11.7 ps   signoff-4
-both levels, flat   +21.7 ps   +11.7 ps   signoff-4
-==================  =========  =========  ==============
+==================  =========  =========  ================
+bank                +27.2 ps   +12.1 ps   reset-signoff-1
+top                 +16.5 ps   +11.8 ps   reset-signoff-1
+both levels, flat   +16.4 ps   +11.8 ps   reset-checks-1
+==================  =========  =========  ================
 
 The kit update raises the capacitance per unit length by 10% on M2 to M4 and by
 6% on M5 to M7, in the layer RC and in extraction. It also bans the smallest
@@ -303,16 +305,16 @@ six or more inputs, in all Vt flavours, 19 cells a flavour. The ECO build's
 views and parasitics are extracted with the updated rules at the same corners
 and modes.
 
-==================  =========  =========  ==============
+==================  =========  =========  ================
 ECO build           setup, SS  hold, FF   run
-==================  =========  =========  ==============
-bank                +23.2 ps   +12.3 ps   signoff-4
-top                 +18.0 ps   +11.8 ps   signoff-4
-both levels, flat   +17.8 ps   +11.8 ps   signoff-4
-==================  =========  =========  ==============
+==================  =========  =========  ================
+bank                +23.2 ps   +12.3 ps   reset-signoff-1
+top                 +16.5 ps   +12.3 ps   reset-signoff-1
+both levels, flat   +14.7 ps   +12.3 ps   reset-checks-1
+==================  =========  =========  ================
 
-Flat clock skew at SS is 37.8 ps with 291.9 to 359.7 ps of insertion in the ECO
-build (36.9 ps, 286.5 to 353.0 ps frozen), against 100 ps and 595 ps. Each
+Flat clock skew at SS is 46.4 ps with 275.4 to 351.8 ps of insertion in the ECO
+build (45.6 ps, 269.6 to 344.7 ps frozen), against 100 ps and 595 ps. Each
 flat run reads one merged SPEF a corner in which every one of the 2,088 nets
 on the banks' ports carries both its top and its bank side.
 
@@ -387,13 +389,13 @@ abstract is byte for byte the frozen one), so the top's floorplan stands. The
 ECO layouts are in `build/eco/` and their sign-off runs in
 `build/signoff/tmu_bank_eco/` and `build/signoff/tmu_eco/`. No cell that the
 update bans was found at either level, before or after the ECO. The bank kept
-16,290 of its 16,294 cells (4 resized, 1 added, 99.97%) and the top 108,050 of
-its 108,088 (38 resized, 166 added, 99.81%), run signoff-4. Both ECO
-configurations are SIGNOFF PASS in their whole runs (signoff-4) and under the
-release bars (release-1). The what-if of run whatif-1 put the update's cost at
-5.4 ps of setup at the top and 6.1 ps in the bank; the signed-off layouts lost
-4.0 ps of setup in the bank and 3.9 ps at the top, and gained 0.1 to 0.2 ps of
-hold.
+16,290 of its 16,294 cells (4 resized, 1 added, 99.97%) and the top 109,195 of
+its 109,265 (70 resized, 190 added, 99.76%), run reset-checks-1. Both ECO
+configurations are SIGNOFF PASS in their whole runs (run reset-signoff-1). The
+what-if of run whatif-1 put the update's cost at 5.4 ps of setup at the top
+and 6.1 ps in the bank. The signed-off layouts lost 4.0 ps of setup in the
+bank and none at the top, and gained 0.2 ps of hold in the bank and 0.5 ps at
+the top.
 
 Releases
 --------
