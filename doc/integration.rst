@@ -162,23 +162,24 @@ Scan
 One chain runs from `scan_in` through the top's flip-flops and the four banks
 to `scan_out`. It is stitched by location after the first placement, the core
 clock's flops first and then the fabric clock's, so the order is that of the
-delivered netlists. Every flop of both levels is a scan flop: 14,735 at the
-top in 1.0 and 14,824 in 1.1, and 1,726 in each bank.
+delivered netlists. Every flop of both levels is a scan flop: 14,737 at the
+top in 1.0 and 14,826 in 1.1, and 1,726 in each bank.
 
 ==============================  ==============================================
 item                            value
 ==============================  ==============================================
-chain length                    21,639 flops (1.0), 21,728 (1.1)
-polarity                        inverting from `scan_in` to `scan_out`
+chain length                    21,641 flops (1.0), 21,730 (1.1)
+polarity                        inverting in 1.0 and non-inverting in 1.1
+                                (each scan flop inverts)
 shift clock                     100 MHz (10 ns) on both `clk` and `hclk`
 shift condition                 `scan_en` and `test_mode` high, resets high
 scan port budget in shift       2.0 ns in and out
 `scan_out` outside test mode    low
 ==============================  ==============================================
 
-The chain was shifted through the placed netlists of runs top-route-3 and
-route-4, whose chains are those of the routed layouts, with 64 extra bits (run
-sims-3). `clk` and `hclk` must come from the same shift clock, because the
+The chain was shifted through the placed netlists of both levels, whose
+chains are those of the routed layouts, with 64 extra bits (run
+reset-checks-1). `clk` and `hclk` must come from the same shift clock, because the
 chain passes from the core clock's flops to the fabric clock's and the shift
 mode times the paths between the two clocks as synchronous. The bank clock
 gates and the gates that synthesis inferred take `scan_en` at their test
