@@ -256,17 +256,17 @@ ir-share-eco:
 	python3 scripts/ir_share.py build/signoff/tmu_bank_eco/report.json build/signoff/tmu_eco/report.json
 
 # The release bars against the committed record, each build's bank before its
-# top. make release runs those of the newest release; a 1.0 configuration
-# stands on run release-1 while its recorded figures are unchanged, and
-# release-frozen, release-eco and release-mirror run the others. A release
-# run has its own folder, so the recorded runs that the top's levels check and
-# the own checks read stay as they are.
+# top. make release runs those of releases 1.0 and 1.1, two builds at a time,
+# and release-recovery those of 1.2. A release run has its own folder, so the
+# recorded runs that the top's levels check and the own checks read stay as
+# they are.
 .PHONY: release release-frozen release-eco release-mirror release-recovery
 RELEASE_frozen = tmu_bank tmu
 RELEASE_eco = tmu_bank_eco tmu_eco
 RELEASE_mirror = tmu_mirror
 RELEASE_recovery = tmu_recovery
-release: release-recovery
+release:
+	$(MAKE) --no-print-directory -k -j 2 release-frozen release-eco release-mirror
 
 release-frozen release-eco release-mirror release-recovery: release-%:
 	@status=0; for config in $(RELEASE_$*); do \
@@ -274,23 +274,22 @@ release-frozen release-eco release-mirror release-recovery: release-%:
 	done; exit $$status
 
 # Everything from a clean checkout: release 1.0 (both levels on the current
-# kit, the kit update and the ECO) and the newest release, 1.2, each with its
-# sign-off runs and own checks, and the hand-off views of the three builds.
-# Release 1.1's layout is rebuilt as 1.2's start and held to the checksums
-# that 1.1 recorded; its own sign-off run and checks are make signoff-mirror
-# and own-checks-mirror. A top's whole run takes 10 to 13 GB and a power run
-# of an own check is a top session too, so at most two run at once: 1.2's
-# run waits for the frozen top's, and the own checks follow the runs.
+# kit, the kit update and the ECO) and release 1.1, each with its sign-off
+# runs and own checks, and the hand-off views of the three builds. Release
+# 1.2's recovery, sign-off and own checks are make signoff-recovery and
+# own-checks-recovery. A top's whole run takes 10 to 13 GB and a power run of
+# an own check is a top session too, so at most two run at once: 1.1's run
+# waits for the frozen top's, and the own checks follow the runs.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j 3 signoff-top signoff-top-eco signoff-recovery SIGNOFF_RECOVERY_AFTER=signoff-top || status=1; \
-	$(MAKE) --no-print-directory recovery-start-check || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-top signoff-top-eco signoff-mirror SIGNOFF_MIRROR_AFTER=signoff-top || status=1; \
 	$(MAKE) --no-print-directory -k -j 2 own-checks own-checks-eco || status=1; \
-	$(MAKE) --no-print-directory own-checks-recovery || status=1; \
+	$(MAKE) --no-print-directory own-checks-mirror || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
-# 1.1's layout against its recorded checksums; the fault hands it the ECO top
+# 1.1's layout, as 1.2's start, against the checksums that 1.1 recorded; the
+# fault hands it the ECO top
 .PHONY: recovery-start-check recovery-start-check-fault
 RELEASE_1_1_LAYOUT = mirror/tmu/tmu.odb=build/mirror/eco/tmu/final.odb mirror/tmu/tmu.def=build/mirror/eco/tmu/final.def \
 	mirror/tmu/tmu.v=build/mirror/eco/tmu/final.v
@@ -300,10 +299,10 @@ recovery-start-check:
 recovery-start-check-fault:
 	! python3 scripts/start_check.py runs/release-1.1-layout.txt mirror/tmu/tmu.def=build/eco/tmu/final.def
 
-# Hand-off views of the frozen, ECO and 1.2 builds in build/handoff/, with
+# Hand-off views of the frozen, ECO and 1.1 builds in build/handoff/, with
 # each file's size and checksum in its MANIFEST.txt and a copy in runs/.
-# HANDOFF_BUILDS=frozen leaves out the others; mirror hands off 1.1.
-HANDOFF_BUILDS ?= frozen eco recovery
+# HANDOFF_BUILDS=frozen leaves out the others; recovery hands off 1.2.
+HANDOFF_BUILDS ?= frozen eco mirror
 .PHONY: handoff handoff-fault
 handoff:
 	python3 scripts/handoff.py --builds "$(HANDOFF_BUILDS)" --out build/handoff --copy runs/handoff-manifest.txt
