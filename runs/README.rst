@@ -560,3 +560,58 @@ releases are told in order in `Build and release history <history.rst>`_.
      - 0
      - 45,959 (die)
      - `recovery-signoff-1 <recovery-signoff-1.rst>`_
+   * - reset-first-1
+     - 007c69c
+     - tmu, releases 1.0 and 1.1
+     - AHB slave's first hclk cycle after a fabric reset: the bench's reset_fabric run fails before the fix (five errors) and passes after it, at both releases
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `reset-first-1 <reset-first-1.rst>`_
+   * - reset-signoff-1
+     - 55563be
+     - both, frozen build
+     - rebuilt from synthesis with the AHB fix; tmu_bank SIGNOFF PASS, 28 checks; tmu SIGNOFF PASS, 29 checks
+     - +0.016
+     - 0
+     - +0.012
+     - \-
+     - 0
+     - 45,959 (die)
+     - `reset-signoff-1 <reset-signoff-1.rst>`_
+   * - reset-signoff-1
+     - 55563be
+     - both, ECO build
+     - kit update and ECO on the rebuilt layouts; tmu_bank_eco SIGNOFF PASS, 29 checks; tmu_eco SIGNOFF PASS, 30 checks
+     - +0.016
+     - 0
+     - +0.012
+     - \-
+     - 0
+     - 45,959 (die)
+     - `reset-signoff-1 <reset-signoff-1.rst>`_
+   * - release-4
+     - 03f5b3d
+     - tmu, both builds
+     - signoff run --release on tmu and tmu_eco against the record of reset-signoff-1: SIGNOFF PASS, 30 and 31 checks
+     - +0.016
+     - 0
+     - +0.012
+     - \-
+     - 0
+     - 45,959 (die)
+     - `reset-signoff-1 <reset-signoff-1.rst>`_
+   * - recovery-eco-2
+     - 1bff674
+     - tmu, release 1.2
+     - make recovery-eco on the rebuilt 1.1 top: 4,242 hold buffers out, 22,293 cells sized; 108,550 placed cells against the goal of 108,000; attempt E (drivers over blocks kept) 108,513
+     - +0.018 (rounds' timer)
+     - 0
+     - +0.011
+     - \-
+     - \-
+     - 45,959 (die)
+     - `recovery-eco-2 <recovery-eco-2.rst>`_

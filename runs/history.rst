@@ -18,6 +18,13 @@ large for its frozen outline and the coarse gate alone meets the target.
 
 The bank's RTL is unchanged since the freeze. The ECO changes no RTL.
 
+After release 1.1 the AHB slave changed once more. In both releases it lost
+a transfer whose address phase fell in the first `hclk` cycle after `hresetn`
+rises (run reset-first-1). Commit 007c69c holds such a transfer for one wait
+state and answers it in the next cycle, and the 1.1 patch carries the same
+change. Release 1.0 at commit 53bdca0 and release 1.1 at commit 8d10cbe have
+the defect.
+
 Clean-checkout builds
 ---------------------
 
@@ -59,3 +66,15 @@ with every figure as in run signoff-6, the routed databases and DEF files
 have the same checksums and every own check gave the same lines. The
 hand-off manifest it wrote is byte for byte the committed one, with all 103
 checksums the same, so a rebuild reproduces the hand-off.
+
+Rebuild after the AHB fix
+-------------------------
+
+Every top was built again from synthesis on a clone of the fixed commits with
+`build/` empty, and the sign-off runs, own checks and release bars were
+started by hand in that clone (runs reset-signoff-1, reset-checks-1 and
+release-4). The rebuilt frozen bank has the released bank's checksum. The
+frozen and ECO tops are SIGNOFF PASS in their whole runs and under the
+release bars. 1.1's patch needed one more forced register, and 1.2's recovery
+misses its cell goal on the rebuilt top (run recovery-eco-2). No
+clean-checkout `make signoff` of the fixed design has run.
