@@ -401,17 +401,15 @@ the top.
 Releases
 --------
 
-`make signoff` from a clean checkout builds release 1.0 and the newest
-release, 1.2, with their sign-off runs and own checks. Release 1.1's layout
-is built again as 1.2's start and held to the checksums that 1.1 recorded
-(`runs/release-1.1-layout.txt`); its sign-off run and own checks are `make
-signoff-mirror` and `make own-checks-mirror`. Each configuration's whole run
-with `--record` must be SIGNOFF PASS in both modes at every corner, and so
-must its release bars with `--release`. `make release` runs those of the
-newest release; a 1.0 configuration stands on run release-1 while its
-recorded figures are unchanged. The release bars add the record check, in which each run's main
-figures must lie within 2% of the committed record (a slack within 2% of the
-period).
+`make signoff` from a clean checkout builds releases 1.0 and 1.1 with their
+sign-off runs and own checks, and writes the hand-off of the frozen, ECO and
+1.1 builds. Release 1.2's recovery, sign-off run and own checks are `make
+recovery-eco`, `make signoff-recovery` and `make own-checks-recovery`. Each
+configuration's whole run with `--record` must be SIGNOFF PASS in both modes
+at every corner, and so must its release bars with `--release`, which `make
+release` runs for 1.0 and 1.1. The release bars add the record check, in
+which each run's main figures must lie within 2% of the committed record (a
+slack within 2% of the period).
 
 Beside sign-off, `make signoff` runs the project's own checks of each build.
 They are reset from X, scan shift, idle power of the whole unit, SLVT share,
@@ -424,27 +422,29 @@ of `make signoff`. The builds and their run times are told in
 Release 1.0
 ~~~~~~~~~~~
 
-Release 1.0 is commit 53bdca0. It is the ECO build on the kit update, with the
-frozen build on the current kit beside it, both made by `make signoff` from
-that commit's files. `make kit` writes the kit update into `build/kit` from
-the installed kit, and `make eco` makes the ECO of both levels onto it. The
-release runs (run release-1) were made on a clean clone of commit 7b20920 with
-the record that commit 53bdca0 adds. The two commits differ only in that
-record and in the make target that starts the release runs side by side, so
-the released design, constraints and flow are those of both.
+Release 1.0 is commit @@R10@@. It is the ECO build on the kit update, with
+the frozen build on the current kit beside it. `make kit` writes the kit
+update into `build/kit` from the installed kit, and `make eco` makes the ECO
+of both levels onto it. Every level was built from synthesis on a clone of
+commit 55563be with `build/` empty, and the runs were started by hand in that
+clone. The release commit adds records and documents to it, so the released
+design, constraints and flow are those of both.
 
 ===========================  ===============================  ===============================
 configuration                whole run, `--record`            release bars, `--release`
 ===========================  ===============================  ===============================
-`tmu_bank` (frozen)          SIGNOFF PASS, 28 checks          SIGNOFF PASS, 29 checks
+`tmu_bank` (frozen)          SIGNOFF PASS, 28 checks          SIGNOFF PASS, 29 checks (release-1)
 `tmu` (frozen)               SIGNOFF PASS, 29 checks          SIGNOFF PASS, 30 checks
-`tmu_bank_eco` (released)    SIGNOFF PASS, 29 checks          SIGNOFF PASS, 30 checks
+`tmu_bank_eco` (released)    SIGNOFF PASS, 29 checks          SIGNOFF PASS, 30 checks (release-1)
 `tmu_eco` (released)         SIGNOFF PASS, 30 checks          SIGNOFF PASS, 31 checks
 ===========================  ===============================  ===============================
 
-The whole runs are those of run signoff-4 and the release bars those of run
-release-1. Nothing was open in any configuration, and the pending list is
-empty. The released figures are those of the ECO build in the sections above.
+The whole runs are those of run reset-signoff-1 and the tops' release bars
+those of run release-4. The banks are byte for byte those of run release-1,
+and their records are unchanged, so their release bars stand on that run.
+Nothing was open in any configuration, and the pending list is empty. The
+released figures are those of the ECO build in the sections above. A
+clean-checkout `make signoff` of this design has not run.
 
 Release 1.1
 ~~~~~~~~~~~
@@ -549,62 +549,27 @@ Release 1.2
 ~~~~~~~~~~~
 
 Release 1.2 takes back power and cells of the 1.1 top by an ECO on its
-routed layout: 4,160 hold buffers that the final layout no longer needs are
-removed, 22,744 cells get a smaller size or a slower flavor, and the rounds
-add 806 slew buffers. Function, pins, pin order, outline, power grid and
-clock tree are those of 1.1, and the bank is the released ECO bank, unchanged.
-The targets are derived in the specification's section Release 1.2: power
-recovery of the top, and the runs are recovery-class-1, recovery-eco-1 and
-recovery-signoff-1.
+routed layout: hold buffers that the final layout no longer needs are
+removed, cells get a smaller size or a slower flavor, and the kit update's
+rounds repair what that breaks. Function, pins, pin order, outline, power
+grid and clock tree are those of 1.1, and the bank is the released ECO bank,
+unchanged. The targets are derived in the specification's section Release
+1.2: power recovery of the top.
 
-For chip integration nothing changes but the top's timing and power views:
-the same LEF, pins and bank views serve, and the netlist is that of 1.1 with
-buffers removed and cells resized, proved equal to 1.1's synthesis by
-sign-off. The top's SPEF, SDC and power reports are those of the 1.2 run,
-which `make handoff` writes under ``recovery/``.
+Release 1.2 is not released. On the 1.1 top rebuilt with the AHB fix the
+recovery removes 4,242 hold buffers and sizes 22,293 cells, and leaves
+108,550 placed cells against the goal of 108,000 (run recovery-eco-2). A
+sign-off run of the power check alone gives 44.56 mW for the top's standard
+cells against the goal of 44.8 mW. Its whole sign-off run was not made.
 
-=================================  ===============================  ==========================================
-configuration                      whole run, `--record`            release bars, `--release`
-=================================  ===============================  ==========================================
-`tmu_recovery` (1.2)               SIGNOFF PASS, 30 checks          SIGNOFF PASS, 31 checks (release-3)
-=================================  ===============================  ==========================================
-
-=============================  ==============================================================
-item                           release 1.2
-=============================  ==============================================================
-setup, SS                      +25.6 ps (func), +92.5 ps (shift), every corner
-hold, FF                       +8.5 ps, both modes, every corner
-clock                          slew 35.2 ps at TT (limit 60), skew 37.6 ps, latency 332 ps
-IR drop at the top             1.06% (VDD), 0.97% (VSS)
-top's standard cells           44.75 mW at full load (goal 44.8 mW, 1.1: 45.83 mW)
-power at full load             173.9 mW with the banks and memories
-placed cells                   107,414 (goal 108,000, 1.1: 110,768)
-hold buffers                   4,509 (1.1: 8,669)
-banned cells                   none
-SLVT share                     5.9% (1.1: 9.8%)
-coverage, mutants, bench       as 1.1: the RTL, testbench and cases are 1.1's
-=============================  ==============================================================
-
-=============================  ==============================================================
-own check                      release 1.2
-=============================  ==============================================================
-reset from X                   passed on the patched RTL, its synthesis and the 1.2 netlist
-scan shift                     21,728 flops
-idle power                     3.7% of full load (2.90 of 78.15 mW)
-flat timing                    top with the released bank at every corner and mode: setup
-                               +19.2 ps, hold +9.0 ps, skew 38.5 ps, insertion at most
-                               361.2 ps
-IR sums                        1.70% (VDD), 1.39% (VSS)
-=============================  ==============================================================
-
-The worst hold path at sign-off is an input port, ``shd_req_coord[1]``,
-whose budget sign-off takes from a register's clock arrival, while the
-recovery judged it on the SDC's budget, so the 10 ps margin that the
-recovery kept reads 8.5 ps there. `make recovery-eco` builds the layout from
-1.1's (``tools/recovery.mk``), `make signoff-recovery` signs it off, `make
-own-checks-recovery` and `make recovery-faults` run its own checks and their
-faults, and `make recovery-class` and `make recovery-class-after` class the
-cells of the two tops.
+For chip integration nothing would change but the top's timing and power
+views: the same LEF, pins and bank views serve, and the netlist is that of
+1.1 with buffers removed and cells resized. `make recovery-eco` builds the
+layout from 1.1's (``tools/recovery.mk``), `make signoff-recovery` signs it
+off, `make own-checks-recovery` and `make recovery-faults` run its own checks
+and their faults, `make recovery-class` and `make recovery-class-after` class
+the cells of the two tops, and `make handoff HANDOFF_BUILDS=recovery` writes
+its views under ``recovery/``.
 
 Open items and weaknesses
 -------------------------
@@ -620,15 +585,16 @@ Open items and weaknesses
 - Timing, power and IR drop that rest on the memories are estimates, because
   the kit has only typical memory views and no memory power figures beyond the
   specification's.
-- 1,140 of the 46,041 compare points of the top's register check, in the
+- 1,138 of the 46,047 compare points of the top's register check, in the
   accumulators and the converter, rest on random cycles rather than a proof.
 - Sign-off holds `scan_en` constant in both modes and no capture mode is
   constrained, so the change of `scan_en` between shift and capture is not
   timed.
 - The DRC deck ran on 97 of the die's 484 windows. It judged no violation and
-  left 147,821 markers in 13 rules that stock blocks break too.
-- Global routing of the top ended with 504 gcell edges over their adjusted
-  capacity by 521 tracks, all with free tracks, and detailed routing left no
-  violation (run top-route-4).
+  left 147,809 markers (147,814 in the ECO build) in 14 rules that stock
+  blocks break too (run reset-signoff-1).
+- Global routing of the frozen top ended with 106 gcell edges over their
+  adjusted capacity by 109 tracks, all with free tracks, and detailed routing
+  left no violation (run reset-signoff-1).
 - The scan and reset-from-X simulations run on the placed netlists, not on
   the routed ones.

@@ -36,8 +36,9 @@ that need sharper edges. Sign-off's size check on the result::
     FAIL  goals        1 of 7 items passed, 0 s
             fail placed_cells: 1.0855e+05 (at most 1.08e+05)
 
-so release 1.2 misses its cell goal by 550 cells on the rebuilt top. Its
-power goal was not measured in this run.
+so release 1.2 misses its cell goal by 550 cells on the rebuilt top. A
+sign-off run of the power check alone gives 173.74 mW at full load, of which
+the top's standard cells take 44.56 mW, within the goal of 44.8 mW.
 
 Attempt E
 ---------
