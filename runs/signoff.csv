@@ -106,21 +106,21 @@ tmu_mirror,bench_mirror_bilinear_cycles,1024
 tmu_mirror,bench_texels_per_bank,4
 tmu_mirror,bench_trilinear_cycles,1023
 tmu_mirror,bilinear_rate,1
-tmu_mirror,cell_area_um2,14908.3
+tmu_mirror,cell_area_um2,15084.3
 tmu_mirror,core_area_um2,45958.8
 tmu_mirror,die_area_um2,45958.8
-tmu_mirror,eco_kept_share,0.96841
-tmu_mirror,excepted_endpoints,1462
+tmu_mirror,eco_kept_share,0.967911
+tmu_mirror,excepted_endpoints,1464
 tmu_mirror,exceptions,10
-tmu_mirror,hold_slack_ns,0.011787
+tmu_mirror,hold_slack_ns,0.012249
 tmu_mirror,max_delays_ns,1
 tmu_mirror,period_ns,1
-tmu_mirror,power_mw,175.012
-tmu_mirror,setup_slack_ns,0.026597
-tmu_mirror,synth_cells,79338
-tmu_mirror,timed_endpoints,64195
+tmu_mirror,power_mw,174.817
+tmu_mirror,setup_slack_ns,0.025369
+tmu_mirror,synth_cells,79374
+tmu_mirror,timed_endpoints,64203
 tmu_mirror,trilinear_rate,0.999023
-tmu_mirror,wire_length_um,693245
+tmu_mirror,wire_length_um,702578
 tmu_recovery,aniso_rate,0.993164
 tmu_recovery,bench_aniso_cycles,1017
 tmu_recovery,bench_bilinear_cycles,1024
