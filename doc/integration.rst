@@ -356,7 +356,7 @@ layout to give other tools.
 Each manifest line holds a file's SHA-256 checksum, its size in bytes and its
 path under `build/handoff/`, and comment lines name the sign-off run and
 verdict of each level. `runs/handoff-manifest.txt` is a copy. It lists 103
-files, 84 of the two 1.0 builds and 19 of release 1.1 (run signoff-6). The
+files, 84 of the two 1.0 builds and 19 of release 1.1 (run reset-signoff-1). The
 target fails,
 naming the files or conditions, when an input is missing or empty, when a
 level's DEF or GDS is not the one that its sign-off run read, when the top's
@@ -372,12 +372,8 @@ date line of an SDC are set to 1 January 2000, and in the sign-off reports the
 seconds of each check and the simulator's run time are set to null and the
 paths made relative. The manifest's header lists these files and says that
 no file still differs between rebuilds by design. The files under `build/`
-keep their own dates. In run signoff-6 the frozen and ECO hand-off gave the
-same checksums as a hand-off of another build of the same layouts for 80 of
-its 84 files; the other 4, the sign-off reports, differ in their lock check
-alone, since that build's runs were made before the 1.0 files were locked.
-A second clean-checkout build of the same design and flow (run signoff-7)
-wrote a manifest equal to run signoff-6's in all 103 checksums.
+keep their own dates. The manifest of the rebuilt builds has not been
+compared with that of a second build.
 
 ECO build
 ---------
