@@ -447,36 +447,26 @@ Release 1.1
 
 Release 1.1 is commit 8d10cbe. It adds mirrored repeat as described in
 Release 1.1: mirrored repeat above, made as a functional ECO on the released
-top of the kit update. Its bank is the released ECO bank of 1.0, unchanged.
-Commit 8d10cbe adds to commit 0177924 only the records of run signoff-6 and
-the hand-off manifest of the three builds, so the released design,
-constraints and flow are those signed off in runs signoff-6 and release-2. Run
-release-2 was made at commit 77b0473, whose design, flow and layout are those
-of 0177924.
+top of the kit update, and its bank is the released ECO bank of 1.0. Its AHB
+slave loses a transfer in the first `hclk` cycle after `hresetn` rises. The
+1.1 build with the fix is the patch on the rebuilt ECO top, made on the same
+clone as release 1.0's builds. Its whole run is SIGNOFF PASS (run
+reset-signoff-1, at commit 95026ed), and its release bars have not run, so
+it is not released yet.
 
 =================================  ===============================  ==========================================
 configuration                      whole run, `--record`            release bars, `--release`
 =================================  ===============================  ==========================================
-`tmu_bank` (frozen)                SIGNOFF PASS, 28 checks          SIGNOFF PASS, 29 checks (release-1)
-`tmu` (frozen)                     SIGNOFF PASS, 29 checks          SIGNOFF PASS, 30 checks (release-1)
 `tmu_bank_eco` (1.0, 1.1's bank)   SIGNOFF PASS, 29 checks          SIGNOFF PASS, 30 checks (release-1)
-`tmu_eco` (1.0)                    SIGNOFF PASS, 30 checks          SIGNOFF PASS, 31 checks (release-1)
-`tmu_mirror` (1.1)                 SIGNOFF PASS, 30 checks          SIGNOFF PASS, 31 checks (release-2)
+`tmu_mirror` (1.1 with the fix)    SIGNOFF PASS, 30 checks          not run
 =================================  ===============================  ==========================================
 
-The whole runs are those of run signoff-6, all five in the same clean-checkout
-`make signoff`. `make release` was not run as one command after run
-signoff-6. The release bars of each configuration passed in runs release-1
-and release-2 against the record that run signoff-6 left unchanged.
-
-The release is built by these targets. Since release 1.2, `make signoff`
-builds its layout as 1.2's start but runs neither its sign-off nor its own
-checks, which stay targets of their own:
+The release is built by these targets, which `make signoff` runs:
 
 - `eco/mirror.patch` holds every change to the 1.0 RTL, model, testbench, case
   generator and cases. `make mirror-src` applies it to a copy in
   `build/mirror/src`, whose design file `signoff/tmu_mirror.toml` reads. The
-  1.0 files stay as released, and `signoff lock` passes.
+  1.0 files stay as they are, and `signoff lock` passes.
 - `make mirror-synth` synthesizes the patched top with the 1.0 top's script,
   with the kit update's banned cells barred.
 - `make mirror-eco` finds the patch by simulating the released top's netlist
@@ -484,24 +474,23 @@ checks, which stay targets of their own:
   the patch into the released top (`eco/mirror_patch.tcl`), placing new cells
   near their fan-in and new flops on the nearest leaf of their gated clock
   tree and in the scan chain, and repairs and routes the touched nets in the
-  kit update's rounds. The records are `runs/mirror-eco-1.rst` and
-  `runs/mirror-eco-2.rst` (the layout signed off), and
-  `runs/tmu_mirror_eco.png` marks the added, resized and moved cells.
+  kit update's rounds. The records are `runs/mirror-eco-1.rst`,
+  `runs/mirror-eco-2.rst` and, for the rebuilt layout,
+  `runs/reset-signoff-1.rst`, and `runs/tmu_mirror_eco.png` marks the added,
+  resized and moved cells.
 - `make signoff-mirror` runs the whole sign-off of `tmu_mirror`, and `make
   own-checks-mirror` the own checks of the 1.1 build.
 
-The figures of the top are the same in runs signoff-5 and signoff-6.
-
 =============================  ==============================================================
-item                           release 1.1
+item                           1.1 with the fix (run reset-signoff-1)
 =============================  ==============================================================
-setup, SS                      +26.6 ps, both modes, every corner
-hold, FF                       +11.8 ps, both modes, every corner
-clock                          slew 35.6 ps at TT (limit 60), skew 37.4 ps, latency 331 ps
-IR drop at the top             1.22% (VDD), 0.96% (VSS)
-power at full load             175.0 mW
-kept instances                 96.84% keep their master and place (goal 95%)
-ECO changes                    2,641 added, 451 resized, 291 moved, 120 removed
+setup, SS                      +25.4 ps (func), +96.6 ps (shift), every corner
+hold, FF                       +12.2 ps, both modes, every corner
+clock                          slew 31.6 ps at TT (limit 60), skew 37.5 ps, latency 321 ps
+IR drop at the top             1.35% (VDD), 1.11% (VSS)
+power at full load             174.8 mW, of which the top's standard cells 45.64 mW
+kept instances                 96.79% keep their master and place (goal 95%)
+ECO changes                    2,710 added, 438 resized, 302 moved, 149 removed
 banned cells                   none
 coverage                       98.8% of lines, 98.0% of branches
 mutants                        26 of 30, 18 of 20 in control
@@ -509,37 +498,35 @@ bench                          bilinear 1024 cycles for 1024 quads, mirror workl
                                cycles for 1024 quads, `FIGURE hit_latency_cycles 10`
 =============================  ==============================================================
 
-The ECO changes are sign-off's count, which counts the 56 cells both resized
+The ECO changes are sign-off's count, which counts the cells both resized
 and moved in both terms. The surviving mutants are those of 1.0, and none is
 in the mirror logic.
 
-The own checks on the 1.1 build passed in the same runs.
-
 =============================  ==============================================================
-own check                      release 1.1
+own check                      1.1 with the fix (run reset-checks-1)
 =============================  ==============================================================
 reset from X                   passed on the patched RTL, its synthesis and the ECO'd netlist
-scan shift                     21,728 flops
-SLVT share                     9.8%
+scan shift                     21,730 flops
+SLVT share                     7.9%
 banned cells                   none
-kept instances                 96.89% by the project's count
-idle power                     4.2% of full load
+kept instances                 96.84% by the project's count
+idle power                     4.1% of full load (3.27 of 79.04 mW)
 flat timing                    top with the released bank at every corner and mode: setup
-                               +19.2 ps, hold +11.8 ps, skew 38.6 ps, insertion at most
-                               360.5 ps
-IR sums                        1.87% (VDD), 1.39% (VSS)
+                               +19.2 ps, hold +12.3 ps, skew 46.7 ps, insertion at most
+                               352.3 ps
+IR sums                        2.00% (VDD), 1.54% (VSS)
 =============================  ==============================================================
 
-Each of these checks failed on its bad input in `make mirror-faults` on the
-build of run signoff-6 (run mirror-faults-1). The records are
-`runs/signoff-5.rst` and `runs/signoff-6.rst`.
+The fault targets (`make mirror-faults`) last ran on the build of run
+signoff-6 (run mirror-faults-1), not on the rebuilt one. The records are
+`runs/reset-signoff-1.rst` and, for the patch itself, `runs/mirror-eco-2.rst`.
 
 CI (`.ci/run`, `make -j 4 ci`) builds the patched copy and runs the patched
 model's self-checks, the lock, design and bench of `tmu_mirror`, and the proof
 that the patched synthesis equals the patched RTL. The mutants and coverage of
 the patched RTL (`make mutants-mirror`), the equivalence fault (`make
 mirror-equivalence-fault`), the ECO, its sign-off and its own checks run
-outside CI; `make signoff` makes the ECO as 1.2's start.
+outside CI.
 
 Release 1.2
 ~~~~~~~~~~~
