@@ -615,3 +615,14 @@ releases are told in order in `Build and release history <history.rst>`_.
      - \-
      - 45,959 (die)
      - `recovery-eco-2 <recovery-eco-2.rst>`_
+   * - reset-signoff-1
+     - 95026ed
+     - tmu, release 1.1
+     - the 1.1 patch on the rebuilt ECO top, with u_ahb.fabric_write forced; tmu_mirror SIGNOFF PASS, 30 checks, after a failed equivalence and a run ended for want of memory
+     - +0.025
+     - 0
+     - +0.012
+     - \-
+     - 0
+     - 45,959 (die)
+     - `reset-signoff-1 <reset-signoff-1.rst>`_

@@ -88,5 +88,19 @@ failed first::
 
 The 1.1 bench's AHB test reads CONTROL right after a fabric reset, and there
 the fixed slave gives one wait state, as the interface says. The 1.1 bench
-now allows it in that cycle alone, and its bench and mutants targets were run
-again before the third run.
+now allows it in that cycle alone, and its bench and mutants targets passed
+before the third run.
+
+The third run (22:06 to 23:36 at `-j 6`, commit 95026ed) is SIGNOFF PASS with
+30 checks: setup +25.4 ps at SS (+26.6 ps before the fix), hold +12.2 ps at FF,
+112,009 placed cells (110,768 before), 96.79% of the ECO top's cells kept,
+45.64 mW in the top's standard cells. The own checks of the 1.1 build passed:
+reset from X, scan shift of 21,730 flops, idle power 4.1% (3.27 of 79.04 mW),
+SLVT 7.9%, no banned cell, 96.84% kept by the project's count, flat setup
++19.2 ps and hold +12.3 ps with 46.7 ps of skew, and IR sums of 2.00% and
+1.54%. The release bars of `tmu_mirror` were started at 23:40 and had not
+ended when this record was written.
+
+`make handoff` then wrote the views of the frozen, ECO and 1.1 builds (103
+files, 3.40 GB), and `runs/release-1.1-layout.txt` takes the rebuilt 1.1
+layout's checksums from that manifest.
