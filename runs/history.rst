@@ -75,6 +75,7 @@ Every top was built again from synthesis on a clone of the fixed commits with
 started by hand in that clone (runs reset-signoff-1, reset-checks-1 and
 release-4). The rebuilt frozen bank has the released bank's checksum. The
 frozen and ECO tops are SIGNOFF PASS in their whole runs and under the
-release bars. 1.1's patch needed one more forced register, and 1.2's recovery
-misses its cell goal on the rebuilt top (run recovery-eco-2). No
-clean-checkout `make signoff` of the fixed design has run.
+release bars. 1.1's patch needed one more forced register, and its whole run
+is SIGNOFF PASS. 1.2's recovery misses its cell goal on the rebuilt top (run
+recovery-eco-2). No clean-checkout `make signoff` of the fixed design has
+run.
