@@ -418,7 +418,7 @@ of `make signoff`. The builds and their run times are told in
 Release 1.0
 ~~~~~~~~~~~
 
-Release 1.0 is commit @@R10@@. It is the ECO build on the kit update, with
+Release 1.0 is commit d6cdf80. It is the ECO build on the kit update, with
 the frozen build on the current kit beside it. `make kit` writes the kit
 update into `build/kit` from the installed kit, and `make eco` makes the ECO
 of both levels onto it. Every level was built from synthesis on a clone of
