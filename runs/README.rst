@@ -626,3 +626,25 @@ releases are told in order in `Build and release history <history.rst>`_.
      - 0
      - 45,959 (die)
      - `reset-signoff-1 <reset-signoff-1.rst>`_
+   * - release-5
+     - afad593
+     - tmu, release 1.1
+     - signoff run --release on tmu_mirror against the record of reset-signoff-1: SIGNOFF PASS, 31 checks; a first attempt beside two other top runs was ended by the kernel for want of memory
+     - +0.025
+     - 0
+     - +0.012
+     - \-
+     - 0
+     - 45,959 (die)
+     - `release-5 <release-5.rst>`_
+   * - reset-faults-1
+     - afad593
+     - both, 1.0 and 1.1
+     - the own checks' fault targets on the rebuilt builds: each check fails on its bad input
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `release-5 <release-5.rst>`_
