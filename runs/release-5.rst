@@ -1,5 +1,5 @@
 Release bars of the fixed 1.1 top and the own checks' faults (runs release-5, reset-faults-1)
-============================================================================================
+=============================================================================================
 
 Both runs used the clone of run reset-signoff-1 at commit afad593, whose
 design, constraints, flow and scripts are those of commit 95026ed that built
