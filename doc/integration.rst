@@ -445,20 +445,21 @@ clean-checkout `make signoff` of this design has not run.
 Release 1.1
 ~~~~~~~~~~~
 
-Release 1.1 is commit 8d10cbe. It adds mirrored repeat as described in
+Release 1.1 is commit 24f5ada. It adds mirrored repeat as described in
 Release 1.1: mirrored repeat above, made as a functional ECO on the released
-top of the kit update, and its bank is the released ECO bank of 1.0. Its AHB
-slave loses a transfer in the first `hclk` cycle after `hresetn` rises. The
-1.1 build with the fix is the patch on the rebuilt ECO top, made on the same
-clone as release 1.0's builds. Its whole run is SIGNOFF PASS (run
-reset-signoff-1, at commit 95026ed), and its release bars have not run, so
-it is not released yet.
+top of the kit update, and its bank is the released ECO bank of 1.0. Its top
+is the patch on the rebuilt ECO top, made on the same clone as release 1.0's
+builds at commit 95026ed, whose design, constraints and flow the release
+commit holds unchanged. Its whole run (run reset-signoff-1) and its release
+bars (run release-5) are SIGNOFF PASS. The earlier release 1.1, commit
+8d10cbe, loses an AHB transfer in the first `hclk` cycle after `hresetn`
+rises and is withdrawn.
 
 =================================  ===============================  ==========================================
 configuration                      whole run, `--record`            release bars, `--release`
 =================================  ===============================  ==========================================
 `tmu_bank_eco` (1.0, 1.1's bank)   SIGNOFF PASS, 29 checks          SIGNOFF PASS, 30 checks (release-1)
-`tmu_mirror` (1.1 with the fix)    SIGNOFF PASS, 30 checks          not run
+`tmu_mirror` (1.1 with the fix)    SIGNOFF PASS, 30 checks          SIGNOFF PASS, 31 checks (release-5)
 =================================  ===============================  ==========================================
 
 The release is built by these targets, which `make signoff` runs:
@@ -517,9 +518,10 @@ flat timing                    top with the released bank at every corner and mo
 IR sums                        2.00% (VDD), 1.54% (VSS)
 =============================  ==============================================================
 
-The fault targets (`make mirror-faults`) last ran on the build of run
-signoff-6 (run mirror-faults-1), not on the rebuilt one. The records are
-`runs/reset-signoff-1.rst` and, for the patch itself, `runs/mirror-eco-2.rst`.
+On the rebuilt build each own check fails on its bad input (`make
+mirror-faults`, run reset-faults-1). The records are
+`runs/reset-signoff-1.rst`, `runs/release-5.rst` and, for the patch itself,
+`runs/mirror-eco-2.rst`.
 
 CI (`.ci/run`, `make -j 4 ci`) builds the patched copy and runs the patched
 model's self-checks, the lock, design and bench of `tmu_mirror`, and the proof

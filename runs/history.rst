@@ -23,7 +23,8 @@ a transfer whose address phase fell in the first `hclk` cycle after `hresetn`
 rises (run reset-first-1). Commit 007c69c holds such a transfer for one wait
 state and answers it in the next cycle, and the 1.1 patch carries the same
 change. Release 1.0 at commit 53bdca0 and release 1.1 at commit 8d10cbe have
-the defect.
+the defect; the releases that replace them are commits d6cdf80 (1.0) and
+24f5ada (1.1).
 
 Clean-checkout builds
 ---------------------
@@ -76,6 +77,8 @@ started by hand in that clone (runs reset-signoff-1, reset-checks-1 and
 release-4). The rebuilt frozen bank has the released bank's checksum. The
 frozen and ECO tops are SIGNOFF PASS in their whole runs and under the
 release bars. 1.1's patch needed one more forced register, and its whole run
-is SIGNOFF PASS. 1.2's recovery misses its cell goal on the rebuilt top (run
+and its release bars are SIGNOFF PASS (run release-5). Every own check of the
+1.0 and 1.1 builds fails on its bad input there (run reset-faults-1).
+1.2's recovery misses its cell goal on the rebuilt top (run
 recovery-eco-2). No clean-checkout `make signoff` of the fixed design has
 run.

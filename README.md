@@ -28,7 +28,7 @@ not in the table; see Releases.
 | sign-off, bank | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 28 checks | 1.0's ECO bank, unchanged | reset-signoff-1 (55563be) |
 | sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 30 checks | reset-signoff-1 (55563be; 1.1: 95026ed) |
 | release bars, bank | SIGNOFF PASS with `--release` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 29 checks | unchanged bank | release-1 (7b20920, record of 53bdca0); the banks are byte for byte those runs' |
-| release bars, top | SIGNOFF PASS with `--release` | **SIGNOFF PASS**, 31 checks | **SIGNOFF PASS**, 30 checks | not run on the rebuilt top | release-4 (record of 03f5b3d) |
+| release bars, top | SIGNOFF PASS with `--release` | **SIGNOFF PASS**, 31 checks | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 31 checks | release-4 (record of 03f5b3d); 1.1: release-5 (afad593, record of reset-signoff-1) |
 | core clock, bank | 1.0 ns at SS, no negative slack | setup +23.2 ps (SS), hold +12.3 ps (FF) | setup +27.2 ps, hold +12.1 ps | unchanged bank | reset-signoff-1 |
 | core clock, top | 1.0 ns at SS, no negative slack | setup +16.5 ps (SS), hold +12.3 ps (FF) | setup +16.5 ps, hold +11.8 ps | setup +25.4 ps (SS), hold +12.2 ps (FF) | reset-signoff-1 |
 | flat timing, both levels | no negative slack, every corner and mode | setup +14.7 ps (SS func), hold +12.3 ps (FF), every corner and mode passes | setup +16.4 ps, hold +11.8 ps | setup +19.2 ps (SS func), hold +12.3 ps (FF), every corner and mode passes (own check) | reset-checks-1 |
@@ -108,11 +108,12 @@ its tops under the release bars (run release-4). The banks are byte for byte
 the ones whose release bars passed in run release-1, with their records
 unchanged.
 
-**Release 1.1 is commit 8d10cbe, and its AHB slave loses a transfer in the
-first `hclk` cycle after `hresetn`.** The fixed 1.1 build (the patch on the
-rebuilt ECO top, with the released ECO bank) is SIGNOFF PASS in its whole run
-(run reset-signoff-1, 30 checks), and its release bars have not run, so it is
-not released yet.
+**Release 1.1 is commit 24f5ada.** It is the 1.1 patch on the rebuilt ECO top,
+with the released ECO bank, and its AHB slave takes a transfer in the first
+`hclk` cycle after `hresetn` rises. Its top is SIGNOFF PASS in its whole run
+(run reset-signoff-1, 30 checks) and under the release bars (run release-5,
+31 checks). Commit 8d10cbe, the earlier release 1.1, loses such a transfer and
+is withdrawn.
 
 **Release 1.2, power recovery of the top, is not released.** On the rebuilt 1.1
 top the recovery removes 4,242 hold buffers and sizes 22,293 cells, and leaves
@@ -131,8 +132,6 @@ Nothing is in the pending list of any configuration.
   rebuilt builds were made on a clone of the fixed commits with `build/`
   empty, and their sign-off runs, own checks and release bars were started by
   hand there (runs reset-signoff-1, reset-checks-1, release-4).
-- The release bars of the fixed 1.1 top have not run, so release 1.1 stays
-  commit 8d10cbe, which has the AHB defect.
 - Release 1.2 misses its cell goal on the rebuilt top (108,550 placed cells
   against 108,000; run recovery-eco-2). Its whole sign-off run and own checks
   were not made. On the recovery's own timer its worst setup at SS is 17.7 ps,
@@ -164,7 +163,12 @@ Nothing is in the pending list of any configuration.
 - The 1.0 bench keeps its rule that a fabric register answers with no wait
   state, which no 1.0 test breaks, while the 1.1 bench allows one wait state
   in the first `hclk` cycle after a fabric reset, as the interface says.
-- The fault targets of the own checks were not run on the rebuilt builds.
+- 1,138 of the top's 46,047 compare points of sign-off's register check
+  (1,152 of 46,314 in 1.1), in the accumulators and the converter, and 320 of
+  the bank's 5,669 rest on 20,000 random cycles rather than a proof.
+- Release 1.2's fault targets (`make recovery-faults`) were not run on the
+  rebuilt builds; those of 1.0 and 1.1 fail as they must there (run
+  reset-faults-1).
 
 ## Documents
 
