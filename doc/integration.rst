@@ -439,8 +439,9 @@ The whole runs are those of run reset-signoff-1 and the tops' release bars
 those of run release-4. The banks are byte for byte those of run release-1,
 and their records are unchanged, so their release bars stand on that run.
 Nothing was open in any configuration, and the pending list is empty. The
-released figures are those of the ECO build in the sections above. A
-clean-checkout `make signoff` of this design has not run.
+released figures are those of the ECO build in the sections above. `make
+signoff` from a clean checkout rebuilt both builds with the same layout
+checksums and figures (run signoff-8).
 
 Release 1.1
 ~~~~~~~~~~~

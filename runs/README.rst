@@ -648,3 +648,14 @@ releases are told in order in `Build and release history <history.rst>`_.
      - \-
      - \-
      - `release-5 <release-5.rst>`_
+   * - signoff-8
+     - 1c8b4c7
+     - both, three builds
+     - make signoff, clean checkout of the fixed design, in 5 h 21 min 52 s: all five configurations SIGNOFF PASS with --record, every own check passed, every figure but the simulator's time and every layout checksum equal to reset-signoff-1's; the hand-off manifest of 103 files byte for byte the committed one
+     - +0.025 (1.1 top), +0.016 (ECO top), +0.016 (top), +0.023 (ECO bank), +0.027 (bank)
+     - 0
+     - +0.012
+     - \-
+     - 0
+     - 45,959 (die)
+     - `signoff-8 <signoff-8.rst>`_

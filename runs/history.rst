@@ -80,5 +80,9 @@ release bars. 1.1's patch needed one more forced register, and its whole run
 and its release bars are SIGNOFF PASS (run release-5). Every own check of the
 1.0 and 1.1 builds fails on its bad input there (run reset-faults-1).
 1.2's recovery misses its cell goal on the rebuilt top (run
-recovery-eco-2). No clean-checkout `make signoff` of the fixed design has
-run.
+recovery-eco-2).
+
+Run signoff-8 was `make signoff` on a clean checkout of the fixed design. It
+rebuilt releases 1.0 and 1.1 with the same layout checksums and every figure
+of run reset-signoff-1 but the simulator's run time, and its own checks and
+hand-off as in runs reset-checks-1 and reset-signoff-1.

@@ -3,8 +3,8 @@ Release bars of the fixed 1.1 top and the own checks' faults (runs release-5, re
 
 Both runs used the clone of run reset-signoff-1 at commit afad593, whose
 design, constraints, flow and scripts are those of commit 95026ed that built
-the fixed 1.1 layout (the commits between them change documents and records
-only). The builds are those of runs reset-signoff-1 and reset-checks-1, and
+the fixed 1.1 layout (the commits between them change documents, records and
+the lists of what `make signoff` and `make release` run). The builds are those of runs reset-signoff-1 and reset-checks-1, and
 the record file was the committed one.
 
 Release bars of tmu_mirror (run release-5)

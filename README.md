@@ -85,10 +85,11 @@ the ECO of both levels and release 1.1's ECO, with the whole sign-off runs of
 1.0 and 1.1, then their own checks (listed in `doc/integration.rst`, without
 their fault targets) and the hand-off views. At most two sign-off runs of the
 top go at once. Release 1.2's recovery, sign-off and own checks are `make
-recovery-eco`, `make signoff-recovery` and `make own-checks-recovery`. `make
-signoff` has not run from a clean checkout since the AHB fix, so its time
-with the rebuilt tops is not measured. `build/` holds every result and is
-never committed.
+recovery-eco`, `make signoff-recovery` and `make own-checks-recovery`. From a
+clean checkout of the fixed design it took 5 h 21 min 52 s with other runs beside it
+on the machine, and rebuilt every layout with the checksums and every figure
+of the runs that released 1.0 and 1.1 (run signoff-8). `build/` holds every
+result and is never committed.
 
 | run | what ran | time |
 | --- | --- | --- |
@@ -97,6 +98,8 @@ never committed.
 | reset-signoff-1 | layouts of all levels from synthesis, `make -j 3 recovery-eco` | 24 min |
 | reset-signoff-1 | whole sign-off run of a top at `-j 5`, three at once | about 62 min |
 | release-4 | release bars of both 1.0 tops at `-j 4`, side by side | 83 min |
+| release-5 | release bars of the 1.1 top at `-j 6`, beside 1.1's whole run of signoff-8 | 83 min |
+| signoff-8 | `make signoff`, the fixed design, other runs beside it (see its record) | 5 h 21 min 52 s |
 
 ## Releases
 
@@ -128,10 +131,6 @@ section of `doc/integration.rst`, and the builds in order in `runs/history.rst`.
 
 Nothing is in the pending list of any configuration.
 
-- `make signoff` has not run from a clean checkout since the AHB fix. The
-  rebuilt builds were made on a clone of the fixed commits with `build/`
-  empty, and their sign-off runs, own checks and release bars were started by
-  hand there (runs reset-signoff-1, reset-checks-1, release-4).
 - Release 1.2 misses its cell goal on the rebuilt top (108,550 placed cells
   against 108,000; run recovery-eco-2). Its whole sign-off run and own checks
   were not made. On the recovery's own timer its worst setup at SS is 17.7 ps,
